@@ -1,0 +1,25 @@
+// Clock gate wrapper
+
+module scid_clock_gate #(
+  parameter int DRIVE = 1
+) (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Pick the integrated gate by drive strength
+  if (DRIVE >= 5) begin : g_x5
+    ICGx5_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  end else if (DRIVE == 4) begin : g_x4
+    ICGx4_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  end else if (DRIVE == 3) begin : g_x3
+    ICGx3_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  end else if (DRIVE == 2) begin : g_x2
+    ICGx2_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  end else begin : g_x1
+    ICGx1_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  end
+
+endmodule
