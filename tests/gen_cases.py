@@ -1,0 +1,1105 @@
+#!/usr/bin/env python3
+"""Testbench case generator."""
+
+import argparse
+import copy
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import scid_block as block  # noqa: E402
+import scid_model as code  # noqa: E402
+
+LIST_SIZES = (4, 6, 8)
+
+# Command codes of the testbench
+OP_END = 0x00
+OP_DESC = 0x01
+OP_CODEWORD = 0x02
+OP_WAIT_RESULTS = 0x03
+OP_WAIT_CYCLES = 0x04
+OP_WAIT_SENT = 0x05
+OP_WAIT_CODEWORD = 0x06
+OP_AXI_WRITE = 0x10
+OP_AXI_READ = 0x11
+OP_AXI_WAIT = 0x12
+OP_RES_READY = 0x20
+OP_GAPS = 0x21
+OP_AXI_READY = 0x22
+OP_CORE_RESET = 0x30
+OP_CORE_RELEASE = 0x31
+OP_AXI_RESET = 0x32
+OP_MEASURE = 0x40
+OP_WATCHDOG = 0x41
+OP_NOTE = 0x50
+
+# Testbench memory depths
+COMMAND_DEPTH = 4096
+BEAT_DEPTH = 1 << 17
+RESULT_DEPTH = 1024
+
+ALWAYS = 256
+SLOT_LEN_MAX = 0xFFFFF
+
+# Register bits that the interface defines
+READ_MASKS = {
+    block.ADDRESS_ID: 0xFFFFFFFF,
+    block.ADDRESS_CTRL: 0x1,
+    block.ADDRESS_RV_SEQ: 0xFF,
+    block.ADDRESS_SLOT_LEN: 0xFFFFF,
+    block.ADDRESS_STATUS: 0x1FFFFF,
+    block.ADDRESS_DECODED: 0xFFFFFFFF,
+    block.ADDRESS_CRC_FAIL: 0xFFFFFFFF,
+    block.ADDRESS_RESTARTS: 0xFFFFFFFF,
+    block.ADDRESS_EVICTIONS: 0xFFFFFFFF,
+    block.ADDRESS_ERRORS: 0xFFFFFFFF,
+    block.ADDRESS_SB_ENTRY: 0xF,
+}
+CORE_ADDRESSES = (block.ADDRESS_CTRL, block.ADDRESS_RV_SEQ, block.ADDRESS_SLOT_LEN, block.ADDRESS_STATUS,
+                  block.ADDRESS_DECODED, block.ADDRESS_CRC_FAIL, block.ADDRESS_RESTARTS,
+                  block.ADDRESS_EVICTIONS, block.ADDRESS_ERRORS)
+COUNTERS = (block.ADDRESS_DECODED, block.ADDRESS_CRC_FAIL, block.ADDRESS_RESTARTS,
+            block.ADDRESS_EVICTIONS, block.ADDRESS_ERRORS)
+
+STATUS_FIELDS = {
+    "passed": (0, 1), "count": (1, 3), "length_error": (4, 1), "desc_error": (5, 1),
+    "restart": (6, 1), "entry_valid": (7, 1), "entry": (8, 4), "index": (12, 2), "rv": (14, 2),
+}
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def window_address(word):
+    return block.WINDOW_BASE + 4 * word
+
+
+def descriptor(slot, subchannel, e, a, rv_pos=0, initial=False, resv1=(0, 0), resv2=(0, 0)):
+    return block.Descriptor(slot=slot % block.SLOT_COUNT, subchannel=subchannel,
+                            resv1_offset=resv1[0], resv1_subchannel=resv1[1],
+                            resv2_offset=resv2[0], resv2_subchannel=resv2[1],
+                            e=e, a=a, rv_pos=rv_pos, initial=initial)
+
+
+def status_field(status, name):
+    low, width = STATUS_FIELDS[name]
+    return (status >> low) & ((1 << width) - 1)
+
+
+class TransportBlock:
+    """One SCI-2 payload, sent in one or more transmissions."""
+
+    def __init__(self, case, a, rv_pos=None):
+        self.a = a
+        self.rv_pos = rv_pos if rv_pos is not None else int(case.random.integers(0, a - 1))
+        self.payload = [int(bit) for bit in case.random.integers(0, 2, a)]
+
+    def bits(self, rv):
+        payload = list(self.payload)
+        payload[self.rv_pos] = (rv >> 1) & 1
+        payload[self.rv_pos + 1] = rv & 1
+        return payload
+
+
+class Case:
+    """Commands, LLR beats and expected results of one testbench run."""
+
+    def __init__(self, name, seed, list_sizes):
+        self.name = name
+        self.random = np.random.default_rng(seed)
+        self.list_sizes = list_sizes
+        self.blocks = {size: block.Block(size) for size in list_sizes}
+        self.commands = {size: [] for size in list_sizes}
+        self.results = {size: [] for size in list_sizes}
+        self.beats = []
+        self.sent = 0
+
+    @property
+    def model(self):
+        return self.blocks[self.list_sizes[-1]]
+
+    def emit(self, op, a=0, b=0, c=0, by_size=None):
+        for size in self.list_sizes:
+            fields = by_size(size) if by_size else (a, b, c)
+            self.commands[size].append((op, *fields))
+
+    # Control of the run
+
+    def note(self, text):
+        print(f"  {self.name}: {text}")
+        raw = text.encode("ascii")[:12].ljust(12, b"\0")
+        value = int.from_bytes(raw, "big")
+        self.emit(OP_NOTE, b=value >> 64, c=value & ((1 << 64) - 1))
+
+    def watchdog(self, kilocycles):
+        self.emit(OP_WATCHDOG, a=kilocycles)
+
+    def wait_results(self, count=None):
+        self.emit(OP_WAIT_RESULTS, a=self.sent if count is None else count)
+
+    def wait_cycles(self, cycles):
+        self.emit(OP_WAIT_CYCLES, a=cycles)
+
+    def wait_sent(self):
+        self.emit(OP_WAIT_SENT)
+
+    def wait_codeword(self, count):
+        self.emit(OP_WAIT_CODEWORD, a=count)
+
+    def res_ready(self, chance):
+        self.emit(OP_RES_READY, a=chance)
+
+    def gaps(self, llr_chance, desc_chance):
+        self.emit(OP_GAPS, a=llr_chance | desc_chance << 8)
+
+    def axi_ready(self, chance):
+        self.emit(OP_AXI_READY, a=chance)
+
+    def measure_interval(self, first, last):
+        self.emit(OP_MEASURE, a=1, b=first, c=last)
+
+    def measure_latency(self, first, last):
+        self.emit(OP_MEASURE, a=2, b=first, c=last)
+
+    def end(self):
+        self.emit(OP_END, b=self.sent)
+
+    # Stimulus
+
+    def channel(self, bits, amplitude=6.0, sigma=6.0):
+        """6-bit LLRs of BPSK bits through Gaussian noise."""
+        signs = 1.0 - 2.0 * np.asarray(bits, dtype=float)
+        values = np.rint(amplitude * signs + sigma * self.random.normal(size=len(bits)))
+        return [int(value) for value in np.clip(values, -32, 31)]
+
+    def junk(self, count):
+        return [int(value) for value in self.random.integers(-32, 32, count)]
+
+    def make_beats(self, llrs, early=0, late=0):
+        """Beats of eight LLRs, with junk in the lanes past E and in extra beats."""
+        lanes = list(llrs) + self.junk(-len(llrs) % 8)
+        beats = [lanes[start:start + 8] for start in range(0, len(lanes), 8)]
+        if early:
+            beats = beats[:max(1, len(beats) - early)]
+        for _ in range(late):
+            beats.append(self.junk(8))
+        return beats
+
+    def send(self, word, beats, gap=0, expect=None):
+        """Queue a descriptor with its codeword, and take every model's result."""
+        start = len(self.beats)
+        for number, lanes in enumerate(beats):
+            last = number == len(beats) - 1
+            self.beats.append(block.pack_beat(lanes) | int(last) << 48)
+        self.emit(OP_DESC, a=gap, c=word)
+        self.emit(OP_CODEWORD, a=len(beats), b=start)
+
+        statuses = {}
+        for size, model in self.blocks.items():
+            result = model.process(word, beats)
+            self.results[size].append((result.data, result.status))
+            statuses[size] = result.status
+        self.sent += 1
+
+        # Check that the scenario reaches the case it was written for
+        for name, value in (expect or {}).items():
+            for size, status in statuses.items():
+                if status_field(status, name) != value:
+                    raise ScenarioError(f"{self.name}: result {self.sent - 1} (L = {size}) has {name} "
+                                        f"{status_field(status, name)}, the scenario expects {value}; "
+                                        f"status {status:04x}")
+        return statuses[self.list_sizes[-1]]
+
+    def transmit(self, tb, slot, subchannel, e, index=0, initial=False, resv1=(0, 0), resv2=(0, 0),
+                 amplitude=6.0, sigma=6.0, llrs=None, early=0, late=0, gap=0, expect=None, rv=None):
+        """Send one transmission of a transport block, with the RV of its index."""
+        if rv is None:
+            rv = self.model.rv_of_index(index)
+        if llrs is None:
+            llrs = self.channel(code.sci2_encode(tb.bits(rv), e, tb.a), amplitude, sigma)
+        word = descriptor(slot, subchannel, e, tb.a, tb.rv_pos, initial, resv1, resv2).to_int()
+        return self.send(word, self.make_beats(llrs, early, late), gap, expect)
+
+    # Registers
+
+    def read_expectation(self, model, address):
+        data, response = model.read_register(address)
+        aligned = address & 0xFFC
+        if response == block.SLVERR:
+            in_reset = model.core_in_reset and (aligned in CORE_ADDRESSES or aligned >= block.WINDOW_BASE)
+            return data, response, 0xFFFFFFFF if in_reset else 0
+        if aligned >= block.WINDOW_BASE:
+            return data, response, 0xFFFFFFFF
+        return data, response, READ_MASKS[aligned]
+
+    def read(self, address, nowait=False, mask=None, expect=None):
+        def fields(size):
+            data, response, default_mask = self.read_expectation(self.blocks[size], address)
+            if expect is not None:
+                data = expect
+            flags = address | response << 16 | int(nowait) << 20
+            if address == block.ADDRESS_ID:
+                flags |= 1 << 23
+            return flags, data, default_mask if mask is None else mask
+        self.emit(OP_AXI_READ, by_size=fields)
+
+    def read_either(self, address, before, after, first):
+        """Window read during a combine pass: the buffer before or after the pass."""
+        flags = address | 1 << 21 | int(first) << 22
+        self.emit(OP_AXI_READ, a=flags, b=before, c=after << 32)
+
+    def write(self, address, value, strobe=0xF, order=0, nowait=False):
+        responses = {size: model.write_register(address, value, strobe) for size, model in self.blocks.items()}
+        response = responses[self.list_sizes[-1]]
+        self.emit(OP_AXI_WRITE, a=address | strobe << 12 | response << 16 | order << 18 | int(nowait) << 20,
+                  b=value)
+
+    def read_counters(self):
+        for address in COUNTERS:
+            self.read(address)
+
+    def tick(self, count):
+        for model in self.blocks.values():
+            model.tick(count)
+
+    def idle_ticks(self, count, slot_length=64, spread=3):
+        """Let about count slot ticks pass while idle, with a short slot."""
+        for delta in (-spread, spread):
+            trial = copy.deepcopy(self.model)
+            trial.tick(count + delta)
+            reference = copy.deepcopy(self.model)
+            reference.tick(count)
+            if trial.status_register() != reference.status_register():
+                raise ScenarioError(f"{self.name}: entries differ between {count} and {count + delta} ticks")
+        self.wait_results()
+        self.write(block.ADDRESS_SLOT_LEN, slot_length)
+        self.wait_cycles(count * slot_length)
+        self.write(block.ADDRESS_SLOT_LEN, SLOT_LEN_MAX)
+        self.tick(count)
+
+    def window(self, entry):
+        return [self.model.read_window(entry, word) for word in range(block.WINDOW_WORDS)]
+
+    # Resets
+
+    def core_reset(self, hold=8):
+        """Assert core_rst_n; every result from here on is counted after the reset."""
+        self.emit(OP_CORE_RESET, a=hold, b=self.sent)
+        for model in self.blocks.values():
+            model.hold_core_reset(True)
+
+    def core_release(self):
+        self.emit(OP_CORE_RELEASE)
+        for model in self.blocks.values():
+            model.hold_core_reset(False)
+
+    def axi_reset(self, hold=4, first_read=None):
+        """Assert axi_rst_n alone; first_read is offered through the reset."""
+        for model in self.blocks.values():
+            model.reset_axi()
+        self.emit(OP_AXI_RESET, a=hold | int(first_read is not None) << 23)
+        if first_read is not None:
+            first_read()
+
+    # Output
+
+    def write_files(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        if len(self.beats) > BEAT_DEPTH or self.sent > RESULT_DEPTH:
+            raise ScenarioError(f"{self.name}: {len(self.beats)} beats and {self.sent} results exceed the testbench")
+        header = f"// Generated by tests/gen_cases.py from the reference model, case {self.name}. Do not edit.\n"
+        with open(folder / "beats.hex", "w") as handle:
+            handle.write(header)
+            for beat in self.beats:
+                handle.write(f"{beat:013x}\n")
+        for size in self.list_sizes:
+            commands = self.commands[size]
+            if len(commands) >= COMMAND_DEPTH:
+                raise ScenarioError(f"{self.name}: {len(commands)} commands exceed the testbench")
+            with open(folder / f"commands_l{size}.hex", "w") as handle:
+                handle.write(header)
+                for op, a, b, c in commands:
+                    handle.write(f"{op:02x}{a:06x}{b:08x}{c:016x}\n")
+            with open(folder / f"results_l{size}.hex", "w") as handle:
+                handle.write(header)
+                for data, status in self.results[size]:
+                    handle.write(f"{1 << 80 | status << 64 | data:021x}\n")
+
+
+# Code choices
+
+def find_e(a, n, mode, not_multiple_of_8=True, low=None):
+    """Smallest E (from low) with mother code length n and the given rate-matching mode."""
+    k = a + code.CRC_BITS
+    for e in range(low or k, 8193):
+        if not_multiple_of_8 and e % 8 == 0:
+            continue
+        _, length, _, chosen = code.code_params(e, a)
+        if length == n and chosen == mode:
+            return e
+    return None
+
+
+# Runs
+
+def case_workload(case):
+    """Sustained N = 1,024, K = 88 codewords, the largest E among them."""
+    a = 64
+    case.watchdog(200)
+    case.res_ready(ALWAYS)
+    case.note("sustained")
+    sizes = [8192, 8192, 8192, 4096, 8192, 8192, 8192, 8192, 8192, 2000, 8192, 4096]
+    slot = 40
+    for number in range(0, len(sizes), 3):
+        tb = TransportBlock(case, a)
+        subchannel = number // 3
+        case.transmit(tb, slot, subchannel, sizes[number], index=0, initial=True,
+                      resv1=(2, subchannel), resv2=(4, subchannel), amplitude=3, sigma=8)
+        case.transmit(tb, slot + 2, subchannel, sizes[number + 1], index=1, resv1=(2, subchannel),
+                      amplitude=3, sigma=8, expect={"count": 2})
+        case.transmit(tb, slot + 4, subchannel, sizes[number + 2], index=2, amplitude=3, sigma=8,
+                      expect={"count": 3})
+        slot += 8
+    case.measure_interval(2, case.sent - 1)
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read(block.ADDRESS_DECODED)
+    case.read(block.ADDRESS_CRC_FAIL)
+    case.end()
+
+
+def case_redecode(case):
+    """Re-decodes with nothing else in the block, one at a time."""
+    a = 64
+    case.watchdog(200)
+    case.res_ready(ALWAYS)
+    first = case.sent
+    for number, e in enumerate((600, 8192, 1100, 577, 3000)):
+        tb = TransportBlock(case, a)
+        case.note(f"E {e}")
+        case.transmit(tb, 100 + 10 * number, number, e, index=0, initial=True, resv1=(3, number),
+                      amplitude=4, sigma=6)
+        case.wait_results()
+        case.transmit(tb, 103 + 10 * number, number, e, index=1, amplitude=4, sigma=6,
+                      expect={"count": 2})
+        case.wait_results()
+    case.measure_latency(first, case.sent - 1)
+    case.end()
+
+
+def case_combine(case):
+    a = 40
+    case.watchdog(300)
+    case.res_ready(ALWAYS)
+
+    # Two transmissions, the last reserving nothing (R1)
+    case.note("R1 two")
+    e = find_e(a, 256, code.MODE_PUNCTURE)
+    tb = TransportBlock(case, a)
+    case.transmit(tb, 10, 1, e, index=0, initial=True, resv1=(5, 2), amplitude=2, sigma=7,
+                  expect={"count": 1, "entry_valid": 1, "entry": 0, "index": 0})
+    case.transmit(tb, 15, 2, e, index=1, amplitude=2, sigma=7,
+                  expect={"count": 2, "entry_valid": 1, "entry": 0, "index": 1})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # Three transmissions (R1)
+    case.note("R1 three")
+    e = find_e(a, 512, code.MODE_REPEAT)
+    tb = TransportBlock(case, a)
+    case.transmit(tb, 20, 3, e, index=0, initial=True, resv1=(4, 3), resv2=(8, 4), amplitude=2, sigma=8,
+                  expect={"count": 1, "entry": 0})
+    case.transmit(tb, 24, 3, e, index=1, resv1=(4, 4), amplitude=2, sigma=8, expect={"count": 2, "index": 1})
+    case.transmit(tb, 28, 4, e, index=2, amplitude=2, sigma=8, expect={"count": 3, "index": 2, "rv": 3})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # First transmission missed: later ones are decoded alone (R2)
+    case.note("R2 no first")
+    e = find_e(a, 128, code.MODE_SHORTEN)
+    tb = TransportBlock(case, a)
+    case.transmit(tb, 34, 5, e, index=1, resv1=(4, 6), expect={"count": 1, "entry_valid": 0, "index": 0})
+    case.transmit(tb, 38, 6, e, index=2, expect={"count": 1, "entry_valid": 0})
+
+    # Second transmission missed: the third combines at index 2 (R2)
+    case.note("R2 no second")
+    tb = TransportBlock(case, a)
+    case.transmit(tb, 40, 7, e, index=0, initial=True, resv1=(3, 7), resv2=(6, 8), amplitude=2, sigma=7)
+    case.transmit(tb, 46, 8, e, index=2, amplitude=2, sigma=7, expect={"count": 2, "index": 2, "rv": 3})
+
+    # E changes above N and combines, below N and restarts (R3)
+    case.note("R3 E above N")
+    tb = TransportBlock(case, a)
+    e_first = find_e(a, 512, code.MODE_REPEAT, low=600)
+    e_second = find_e(a, 512, code.MODE_REPEAT, low=e_first + 100)
+    case.transmit(tb, 50, 9, e_first, index=0, initial=True, resv1=(2, 9), amplitude=2, sigma=8)
+    case.transmit(tb, 52, 9, e_second, index=1, amplitude=2, sigma=8, expect={"count": 2, "restart": 0})
+    case.note("R3 E below N")
+    tb = TransportBlock(case, a)
+    e_first = find_e(a, 512, code.MODE_PUNCTURE)
+    e_second = find_e(a, 512, code.MODE_PUNCTURE, low=e_first + 20)
+    case.transmit(tb, 60, 10, e_first, index=0, initial=True, resv1=(2, 10), resv2=(4, 10))
+    case.transmit(tb, 62, 10, e_second, index=1, resv1=(2, 10), expect={"count": 1, "restart": 1})
+    case.transmit(tb, 64, 10, e_second, index=2, expect={"count": 2, "restart": 0})
+
+    # A differs: restart
+    case.note("A differs")
+    tb = TransportBlock(case, a, rv_pos=4)
+    other = TransportBlock(case, 30, rv_pos=4)
+    case.transmit(tb, 70, 11, 300, index=0, initial=True, resv1=(2, 11))
+    case.transmit(other, 72, 11, 300, index=1, expect={"count": 1, "restart": 1, "entry_valid": 1})
+    case.wait_results()
+    case.read(block.ADDRESS_RESTARTS)
+
+    # LLRs of -32 repeated eight times, combined with a flip (R4)
+    case.note("R4 -32 x8")
+    tb = TransportBlock(case, 8, rv_pos=2)
+    e = 2048
+    if code.code_params(e, 8)[1] != 256:
+        raise ScenarioError("R4 case needs N = 256")
+    case.transmit(tb, 80, 12, e, index=0, initial=True, resv1=(1, 12), llrs=[-32] * e)
+    case.transmit(tb, 81, 12, e, index=1, llrs=[-32] * e, expect={"count": 2, "rv": 2})
+
+    # A long chain: count stops at 7 and index at 3
+    case.note("count to 7")
+    tb = TransportBlock(case, 12, rv_pos=3)
+    e = 72
+    for number in range(10):
+        last = number == 9
+        expect = {"count": min(number + 1, 7), "index": min(number, 3)}
+        case.transmit(tb, 90 + number, 13, e, index=min(number, 3), initial=number == 0,
+                      resv1=(0, 0) if last else (1, 13), amplitude=1, sigma=8, expect=expect)
+
+    # Puncturing, shortening and repetition chains at small N
+    case.note("modes")
+    for n, mode, slot in ((32, code.MODE_SHORTEN, 110), (64, code.MODE_PUNCTURE, 120),
+                          (128, code.MODE_REPEAT, 130), (1024, code.MODE_PUNCTURE, 140)):
+        a_small = 2 if n == 64 else (6 if n == 32 else 20)
+        if n == 1024:
+            a_small = 64
+        e = find_e(a_small, n, mode) or find_e(a_small, n, mode, not_multiple_of_8=False)
+        tb = TransportBlock(case, a_small, rv_pos=0)
+        case.transmit(tb, slot, 14, e, index=0, initial=True, resv1=(2, 15), amplitude=1, sigma=6)
+        case.transmit(tb, slot + 2, 15, e, index=1, amplitude=1, sigma=6, expect={"count": 2})
+
+    # Combining disabled leaves the tracker as it was
+    case.note("CTRL off")
+    tb = TransportBlock(case, a)
+    e = find_e(a, 256, code.MODE_PUNCTURE)
+    case.transmit(tb, 150, 16, e, index=0, initial=True, resv1=(2, 16), resv2=(4, 16))
+    case.wait_results()
+    case.write(block.ADDRESS_CTRL, 0)
+    case.transmit(tb, 152, 16, e, index=1, resv1=(2, 16), expect={"count": 1, "entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.write(block.ADDRESS_CTRL, 1)
+    case.transmit(tb, 154, 16, e, index=2, expect={"count": 2, "index": 2})
+
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
+def case_rates(case):
+    """Every N with repetition, puncturing and shortening, E mostly not a multiple of 8."""
+    case.watchdog(300)
+    case.res_ready(ALWAYS)
+    choices = []
+    for log2n in range(5, 11):
+        n = 1 << log2n
+        for mode in (code.MODE_REPEAT, code.MODE_PUNCTURE, code.MODE_SHORTEN):
+            for a in (2, 7, 13, 24, 40, 64):
+                e = find_e(a, n, mode) or find_e(a, n, mode, not_multiple_of_8=False)
+                if e is not None:
+                    choices.append((n, mode, a, e))
+                    break
+    choices.append((1024, code.MODE_REPEAT, 64, 8191))
+    choices.append((1024, code.MODE_REPEAT, 64, 8192))
+    choices.append((256, code.MODE_REPEAT, 8, 8189))
+    names = {code.MODE_REPEAT: "rep", code.MODE_PUNCTURE: "punc", code.MODE_SHORTEN: "short"}
+    for number, (n, mode, a, e) in enumerate(choices):
+        if code.code_params(e, a)[1] != n or code.code_params(e, a)[3] != mode:
+            raise ScenarioError(f"rates: E {e} A {a} does not give N {n}")
+        case.note(f"N{n} {names[mode]} E{e}")
+        tb = TransportBlock(case, a)
+        case.transmit(tb, number, number % 32, e, amplitude=3, sigma=6, expect={"count": 1})
+    case.wait_results()
+    case.read(block.ADDRESS_DECODED)
+    case.read(block.ADDRESS_CRC_FAIL)
+    case.end()
+
+
+def case_errors(case):
+    case.watchdog(300)
+    case.res_ready(ALWAYS)
+
+    # An entry to keep across the illegal descriptors
+    case.note("open entry")
+    keep = TransportBlock(case, 20, rv_pos=5)
+    keep_e = find_e(20, 128, code.MODE_PUNCTURE)
+    case.transmit(keep, 300, 4, keep_e, index=0, initial=True, resv1=(10, 4), resv2=(20, 4),
+                  expect={"entry": 0})
+
+    # Illegal descriptors take their codeword and change nothing
+    case.note("illegal")
+    illegal = [
+        descriptor(305, 1, 200, 0),
+        descriptor(306, 1, 200, 65),
+        descriptor(307, 1, 8000, 127, rv_pos=3),
+        descriptor(308, 1, 43, 20, rv_pos=2),
+        descriptor(309, 1, 8193, 20, rv_pos=2),
+        descriptor(310, 1, 16383, 64, rv_pos=2),
+        descriptor(311, 1, 300, 5, rv_pos=4),
+        descriptor(312, 1, 300, 30, rv_pos=63),
+        descriptor(313, 2, 300, 1, rv_pos=0, initial=True, resv1=(5, 2)),
+        descriptor(310, 4, 100, 20, rv_pos=19, resv1=(10, 4)),
+        descriptor(300, 4, 4, 40, rv_pos=2, initial=True, resv1=(3, 9)),
+    ]
+    for number, word in enumerate(illegal):
+        beats = case.make_beats(case.junk(8 * (1 + number * 3)))
+        case.send(word.to_int(), beats, expect={"desc_error": 1, "count": 0, "entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # The entry still combines
+    case.transmit(keep, 310, 4, keep_e, index=1, resv1=(10, 4), expect={"count": 2, "entry": 0})
+
+    # Early and late llr_last on codewords decoded alone (R7)
+    case.note("early last")
+    tb = TransportBlock(case, 30)
+    e = find_e(30, 512, code.MODE_REPEAT)
+    case.transmit(tb, 400, 6, e, early=1, expect={"length_error": 1, "count": 1})
+    case.transmit(tb, 401, 6, e, early=1000, expect={"length_error": 1})
+    case.transmit(tb, 402, 6, e, expect={"length_error": 0})
+    case.note("late last")
+    case.transmit(tb, 403, 6, e, late=1, expect={"length_error": 1})
+    case.transmit(tb, 404, 6, e, late=7, expect={"length_error": 1})
+    case.transmit(tb, 405, 6, e, expect={"length_error": 0})
+
+    # Length error on a first transmission: no entry opens (S2)
+    case.note("S2 first")
+    tb = TransportBlock(case, 30)
+    e = find_e(30, 256, code.MODE_PUNCTURE)
+    case.transmit(tb, 500, 7, e, index=0, initial=True, resv1=(2, 7), early=2,
+                  expect={"length_error": 1, "entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.transmit(tb, 502, 7, e, index=1, expect={"count": 1, "entry_valid": 0})
+
+    # Length error on a second transmission: the third combines with the first (S2)
+    case.note("S2 second")
+    tb = TransportBlock(case, 30)
+    case.transmit(tb, 510, 8, e, index=0, initial=True, resv1=(2, 8), resv2=(4, 8), expect={"count": 1})
+    case.transmit(tb, 512, 8, e, index=1, resv1=(2, 8), late=3, expect={"length_error": 1, "entry_valid": 0})
+    case.transmit(tb, 514, 8, e, index=2, expect={"count": 2, "index": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # Length error on a matched transmission whose entry would restart
+    case.note("S2 restart")
+    tb = TransportBlock(case, 30)
+    case.transmit(tb, 520, 9, e, index=0, initial=True, resv1=(2, 9), resv2=(4, 9))
+    other_e = find_e(30, 256, code.MODE_PUNCTURE, low=e + 10)
+    case.transmit(tb, 522, 9, other_e, index=1, resv1=(2, 9), early=1, expect={"length_error": 1})
+    case.transmit(tb, 524, 9, e, index=2, expect={"count": 2, "restart": 0})
+
+    # Back-to-back short and long codewords with errors
+    case.note("mixed")
+    for number in range(6):
+        tb = TransportBlock(case, 16)
+        e = find_e(16, 64 << (number % 3), code.MODE_SHORTEN) or 100
+        case.transmit(tb, 600 + number, 10, e, early=number % 2, late=(number + 1) % 2 * (number % 3))
+
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
+def case_tracker(case):
+    case.watchdog(400)
+    case.res_ready(ALWAYS)
+    a = 12
+    e = 72
+
+    def tb():
+        return TransportBlock(case, a, rv_pos=3)
+
+    # An initial transmission on another entry's reservation is not combined (S1)
+    case.note("S1")
+    first = tb()
+    second = tb()
+    case.transmit(first, 10, 3, e, index=0, initial=True, resv1=(4, 3), resv2=(8, 3), expect={"entry": 0})
+    case.transmit(second, 14, 3, e, index=0, initial=True, resv1=(5, 7),
+                  expect={"entry": 1, "count": 1, "index": 0})
+    case.transmit(first, 14, 3, e, index=1, resv1=(4, 3), expect={"entry": 0, "count": 2, "index": 1})
+    case.transmit(second, 19, 7, e, index=1, expect={"entry": 1, "count": 2})
+    case.transmit(first, 18, 3, e, index=2, expect={"entry": 0, "count": 3})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # Two entries hit: narrowed by their remaining reservations (S4)
+    case.note("S4")
+    third = tb()
+    fourth = tb()
+    case.transmit(third, 100, 1, e, index=0, initial=True, resv1=(10, 5), resv2=(20, 6), expect={"entry": 0})
+    case.transmit(fourth, 105, 2, e, index=0, initial=True, resv1=(5, 5), resv2=(9, 9), expect={"entry": 1})
+    stranger = tb()
+    case.transmit(stranger, 110, 5, e, index=1, resv1=(15, 3), expect={"entry_valid": 0, "count": 1})
+    case.transmit(stranger, 110, 5, e, index=1, expect={"entry_valid": 0, "count": 1})
+    case.transmit(third, 110, 5, e, index=1, resv1=(10, 6), expect={"entry": 0, "count": 2})
+    case.transmit(fourth, 110, 5, e, index=1, resv1=(4, 9), expect={"entry": 1, "count": 2})
+    case.transmit(third, 120, 6, e, index=2, expect={"entry": 0, "count": 3})
+    case.transmit(fourth, 114, 9, e, index=2, expect={"entry": 1, "count": 3})
+
+    # Equal remaining reservations: decoded alone, both entries kept
+    twin_a = tb()
+    twin_b = tb()
+    case.transmit(twin_a, 200, 1, e, index=0, initial=True, resv1=(2, 4), expect={"entry": 0})
+    case.transmit(twin_b, 201, 2, e, index=0, initial=True, resv1=(1, 4), expect={"entry": 1})
+    case.transmit(twin_a, 202, 4, e, index=1, expect={"entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # Fill the table
+    case.note("R5 fill")
+    due_new = None
+    due_old = None
+    filled = {}
+    for number in range(2, 16):
+        opener = tb()
+        if number == 5:
+            # Due in slot 500, and its other reservation is the furthest from it
+            resv = ((30, 5), (20, 6))
+            slot = 470
+            due_new = opener
+        elif number == 9:
+            resv = ((30, 9), (29, 10))
+            slot = 480
+            due_old = opener
+        else:
+            resv = ((10 + number, number), (0, 0))
+            slot = 480 + number
+        case.transmit(opener, slot, number, e, index=0, initial=True, resv1=resv[0], resv2=resv[1],
+                      expect={"entry": number})
+        filled[number] = (opener, slot, resv)
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # New TB before the due retransmission in one slot (R5)
+    case.note("R5 new first")
+    newcomer = tb()
+    case.transmit(newcomer, 500, 20, e, index=0, initial=True, resv1=(31, 20), expect={"entry": 4})
+    case.transmit(due_new, 500, 5, e, index=1, resv1=(5, 6), expect={"entry": 5, "count": 2})
+
+    # Due retransmission before the new TB (R5)
+    case.note("R5 due first")
+    case.transmit(due_old, 510, 9, e, index=1, resv1=(1, 10), expect={"entry": 9, "count": 2})
+    case.transmit(tb(), 510, 21, e, index=0, initial=True, resv1=(30, 21), expect={"entry": 8})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read(block.ADDRESS_EVICTIONS)
+
+    # Entries age on slot ticks: short timers expire, long ones stay
+    case.note("expiry")
+    case.idle_ticks(40)
+    case.read(block.ADDRESS_STATUS)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.transmit(twin_a, 202, 4, e, index=1, expect={"entry_valid": 0})
+    case.transmit(newcomer, 531, 20, e, index=1, expect={"entry": 4, "count": 2})
+
+    # Entry left open past the slot wrap is not matched (R8)
+    case.note("R8 wrap")
+    wrapped = tb()
+    case.transmit(wrapped, 1020, 11, e, index=0, initial=True, resv1=(10, 11), expect={"entry_valid": 1})
+    case.transmit(wrapped, 6, 11, e, index=1, resv1=(10, 11), expect={"count": 2})
+    stale = tb()
+    case.transmit(stale, 1018, 12, e, index=0, initial=True, resv1=(12, 12), expect={"entry_valid": 1})
+    case.idle_ticks(80)
+    case.read(block.ADDRESS_STATUS)
+    case.transmit(stale, 6, 12, e, index=1, expect={"entry_valid": 0})
+    case.transmit(wrapped, 16, 11, e, index=2, expect={"entry_valid": 0})
+
+    # Every entry due in the slot: the new TB is decoded alone
+    case.note("all due")
+    openers = []
+    for number in range(16):
+        opener = tb()
+        case.transmit(opener, 880 + number, number, e, index=0, initial=True, resv1=(20 - number, number),
+                      expect={"entry": number})
+        openers.append(opener)
+    case.transmit(tb(), 900, 30, e, index=0, initial=True, resv1=(5, 30), expect={"entry_valid": 0})
+    case.transmit(openers[3], 900, 3, e, index=1, expect={"entry": 3, "count": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
+def case_backpressure(case):
+    case.watchdog(400)
+    case.axi_ready(ALWAYS)
+
+    # Random result ready and producer gaps
+    case.note("random ready")
+    case.res_ready(80)
+    case.gaps(64, 96)
+    slot = 0
+    for number in range(8):
+        a = (16, 40, 64, 24)[number % 4]
+        n = (64, 256, 1024, 128)[number % 4]
+        e = find_e(a, n, (code.MODE_PUNCTURE, code.MODE_REPEAT)[number % 2]) or find_e(a, n, code.MODE_SHORTEN)
+        tb = TransportBlock(case, a)
+        case.transmit(tb, slot, number, e, index=0, initial=True, resv1=(1, number), amplitude=2, sigma=7)
+        case.transmit(tb, slot + 1, number, e, index=1, amplitude=2, sigma=7, expect={"count": 2})
+        slot += 2
+    case.wait_results()
+
+    # Long stall: the pipeline fills and stops, then drains in order
+    case.note("stall")
+    case.res_ready(0)
+    case.gaps(0, 0)
+    first = case.sent
+    for number in range(12):
+        tb = TransportBlock(case, 20)
+        e = find_e(20, 128, code.MODE_PUNCTURE)
+        case.transmit(tb, 100 + number, number, e, amplitude=3, sigma=6)
+    case.wait_cycles(12000)
+    case.read(block.ADDRESS_STATUS, mask=0x1D0000, expect=4 << 18 | 1 << 16)
+    case.res_ready(ALWAYS)
+    case.wait_results(first + 1)
+    case.res_ready(30)
+    case.wait_results()
+
+    # Ready held low for a while between every result
+    case.note("slow ready")
+    case.res_ready(8)
+    for number in range(4):
+        tb = TransportBlock(case, 64)
+        case.transmit(tb, 200 + number, number, 1100, amplitude=3, sigma=6)
+    case.wait_results()
+    case.res_ready(ALWAYS)
+    case.read(block.ADDRESS_DECODED)
+    case.end()
+
+
+def combine_into_entry(case, tb, slot, subchannel, e, entry):
+    """Open an entry with one transmission and return it for a later combine."""
+    case.transmit(tb, slot, subchannel, e, index=0, initial=True, resv1=(2, subchannel), resv2=(4, subchannel),
+                  amplitude=3, sigma=6, expect={"entry": entry})
+
+
+def case_axi(case):
+    case.watchdog(400)
+    case.res_ready(ALWAYS)
+    case.axi_ready(ALWAYS)
+
+    # Reset values
+    case.note("reset values")
+    for address in (block.ADDRESS_ID, block.ADDRESS_CTRL, block.ADDRESS_RV_SEQ, block.ADDRESS_SLOT_LEN,
+                    block.ADDRESS_STATUS, block.ADDRESS_SB_ENTRY):
+        case.read(address)
+    case.read_counters()
+
+    # Writes with byte strobes and in every channel order
+    case.note("strobes")
+    case.axi_ready(100)
+    case.write(block.ADDRESS_RV_SEQ, 0xFFFFFF1B, strobe=0x1)
+    case.read(block.ADDRESS_RV_SEQ)
+    case.write(block.ADDRESS_RV_SEQ, 0x000000E4, strobe=0xE, order=1)
+    case.read(block.ADDRESS_RV_SEQ)
+    case.write(block.ADDRESS_SLOT_LEN, 0x00ABCDEF, strobe=0x4, order=2)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.write(block.ADDRESS_SLOT_LEN, 0x12345678, strobe=0x3)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.write(block.ADDRESS_SLOT_LEN, block.SLOT_LEN_RESET, order=1)
+    case.write(block.ADDRESS_CTRL, 0xFFFFFFFE, order=2)
+    case.read(block.ADDRESS_CTRL)
+    case.write(block.ADDRESS_CTRL | 0x2, 0x00000001, strobe=0x1)
+    case.read(block.ADDRESS_CTRL | 0x1)
+    case.write(block.ADDRESS_SB_ENTRY, 0xFFFFFFF7)
+    case.read(block.ADDRESS_SB_ENTRY)
+    case.write(block.ADDRESS_RV_SEQ, block.RV_SEQ_RESET)
+
+    # Error responses, with no effect
+    case.note("SLVERR")
+    for address in (0x028, 0x03C, 0x044, 0x100, 0x7FC, 0xC00, 0xFFC):
+        case.read(address)
+        case.write(address, 0xFFFFFFFF)
+    for address in (block.ADDRESS_ID, block.ADDRESS_STATUS, block.ADDRESS_DECODED, block.ADDRESS_ERRORS,
+                    window_address(0), window_address(255)):
+        case.write(address, 0x00000000, order=1)
+        if address < block.WINDOW_BASE:
+            case.read(address)
+    case.read(block.ADDRESS_ID)
+
+    # A write and a read waiting together: the write goes first
+    case.note("write, read")
+    case.axi_ready(ALWAYS)
+    case.write(block.ADDRESS_SB_ENTRY, 0x3, nowait=True)
+    case.read(block.ADDRESS_SB_ENTRY)
+    case.write(block.ADDRESS_CTRL, 0x0, nowait=True)
+    case.read(block.ADDRESS_CTRL)
+    case.write(block.ADDRESS_CTRL, 0x1, nowait=True)
+    case.read(block.ADDRESS_CTRL)
+
+    # Fill entries 0 (macro 0), 1 (macro 0) and 2 (macro 1)
+    case.note("fill entries")
+    a = 64
+    e = 8192
+    blocks = [TransportBlock(case, a) for _ in range(3)]
+    for entry, tb in enumerate(blocks):
+        combine_into_entry(case, tb, 10 + entry, entry, e, entry)
+    case.wait_results()
+
+    # Window contents after the copy
+    case.note("window copy")
+    case.axi_ready(120)
+    case.write(block.ADDRESS_SB_ENTRY, 0)
+    for word in (0, 1, 2, 3, 127, 128, 200, 254, 255):
+        case.read(window_address(word))
+    case.write(block.ADDRESS_SB_ENTRY, 2)
+    for word in (0, 77, 255):
+        case.read(window_address(word))
+    case.axi_ready(ALWAYS)
+
+    # Window reads of the combining entry wait for its pass
+    case.note("read in pass")
+    case.write(block.ADDRESS_SB_ENTRY, 0)
+    before = case.window(0)
+    case.transmit(blocks[0], 12, 0, e, index=1, resv1=(2, 0), amplitude=3, sigma=6, expect={"count": 2})
+    after = case.window(0)
+    case.wait_codeword(case.sent)
+    words = [0, 127, 1, 126, 2, 125, 64, 63, 3, 124, 100, 20]
+    for number, word in enumerate(words):
+        case.read_either(window_address(word), before[word], after[word], number == 0)
+    case.wait_results()
+    for word in (0, 5, 64, 127, 128, 255):
+        case.read(window_address(word))
+
+    # The other entry of the macro waits too, and keeps its data
+    case.note("same macro")
+    case.write(block.ADDRESS_SB_ENTRY, 1)
+    case.transmit(blocks[0], 14, 0, e, index=2, amplitude=3, sigma=6, expect={"count": 3})
+    case.wait_codeword(case.sent)
+    for word in (0, 255, 7, 128):
+        case.read(window_address(word))
+
+    # Another macro is read during the pass
+    case.note("other macro")
+    case.write(block.ADDRESS_SB_ENTRY, 2)
+    case.transmit(blocks[1], 13, 1, e, index=1, resv1=(2, 1), amplitude=3, sigma=6, expect={"count": 2})
+    case.wait_codeword(case.sent)
+    for word in (1, 254, 3, 200):
+        case.read(window_address(word))
+    case.wait_results()
+    case.write(block.ADDRESS_SB_ENTRY, 1)
+    for word in (0, 128, 255):
+        case.read(window_address(word))
+
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
+def case_core_reset(case):
+    case.watchdog(400)
+    case.res_ready(ALWAYS)
+    case.axi_ready(ALWAYS)
+    a = 64
+
+    # Non-default registers, to see them return to reset
+    case.write(block.ADDRESS_RV_SEQ, 0x1B)
+    case.write(block.ADDRESS_SLOT_LEN, 1000)
+    case.write(block.ADDRESS_SB_ENTRY, 5)
+
+    # Traffic with open entries
+    case.note("traffic")
+    e = find_e(a, 1024, code.MODE_REPEAT, low=8000)
+    early = [TransportBlock(case, a) for _ in range(3)]
+    for number, tb in enumerate(early):
+        case.transmit(tb, 20 + number, number, e, index=0, initial=True, resv1=(10, number), amplitude=3, sigma=6)
+    for number in range(3):
+        case.transmit(TransportBlock(case, a), 30 + number, 8, e, amplitude=3, sigma=6)
+
+    # Reset in the middle of a codeword, with traffic offered at its edge (R6, R7)
+    case.wait_results(2)
+    case.wait_codeword(4)
+    case.wait_cycles(300)
+    case.note("core reset")
+    case.core_reset(hold=6)
+    case.read(block.ADDRESS_CTRL)
+    case.read(window_address(3))
+    case.read(block.ADDRESS_ID)
+    case.read(block.ADDRESS_SB_ENTRY)
+    case.write(block.ADDRESS_CTRL, 0)
+    case.write(block.ADDRESS_SB_ENTRY, 6)
+    case.read(block.ADDRESS_DECODED)
+
+    # Producers restart with a descriptor offered through the release
+    restart_tb = TransportBlock(case, a)
+    case.transmit(restart_tb, 40, 3, e, index=0, initial=True, resv1=(3, 3), amplitude=3, sigma=6,
+                  expect={"entry": 0, "count": 1})
+    case.core_release()
+    case.read(block.ADDRESS_CTRL)
+    case.read(block.ADDRESS_RV_SEQ)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.read(block.ADDRESS_SB_ENTRY)
+
+    # Entries from before the reset are gone
+    case.note("after reset")
+    case.transmit(early[0], 30, 0, e, index=1, expect={"entry_valid": 0, "count": 1})
+    case.transmit(restart_tb, 43, 3, e, index=1, expect={"entry": 0, "count": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+
+    # Second reset while results are held back
+    case.note("reset held")
+    case.res_ready(0)
+    for number in range(4):
+        case.transmit(TransportBlock(case, 20), 60 + number, 4, find_e(20, 128, code.MODE_PUNCTURE))
+    case.wait_cycles(3000)
+    case.core_reset(hold=20)
+    case.res_ready(ALWAYS)
+    tb = TransportBlock(case, 20)
+    e_small = find_e(20, 128, code.MODE_PUNCTURE)
+    case.transmit(tb, 70, 4, e_small, index=0, initial=True, resv1=(1, 4))
+    case.core_release()
+    case.transmit(tb, 71, 4, e_small, index=1, expect={"entry": 0, "count": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_DECODED)
+    case.end()
+
+
+def case_axi_reset(case):
+    case.watchdog(400)
+    case.res_ready(ALWAYS)
+    case.axi_ready(ALWAYS)
+    a = 64
+    e = 8192
+
+    # Non-default RV sequence ahead of the traffic (R9)
+    case.note("RV sequence")
+    case.write(block.ADDRESS_RV_SEQ, 0x1B)
+    case.write(block.ADDRESS_SLOT_LEN, 4000)
+    case.write(block.ADDRESS_SB_ENTRY, 0)
+
+    tb = TransportBlock(case, a)
+    other = TransportBlock(case, a)
+    case.transmit(tb, 10, 0, e, index=0, initial=True, resv1=(2, 0), resv2=(4, 0), amplitude=3, sigma=6,
+                  expect={"entry": 0, "rv": 3})
+    case.transmit(other, 11, 1, e, index=0, initial=True, resv1=(2, 1), amplitude=3, sigma=6,
+                  expect={"entry": 1, "rv": 3})
+    case.wait_results()
+
+    # AXI reset with a window read waiting on the combine pass (S5)
+    case.note("reset in pass")
+    before = case.window(0)
+    case.transmit(tb, 12, 0, e, index=1, resv1=(2, 0), amplitude=3, sigma=6, expect={"count": 2, "rv": 2})
+    after = case.window(0)
+    case.wait_codeword(case.sent)
+    case.wait_cycles(6)
+    case.read(window_address(5), nowait=True, mask=0)
+    case.wait_cycles(12)
+
+    def first_read():
+        case.read_either(window_address(200), before[200], after[200], True)
+
+    if before[5] in (before[200], after[200]) or after[5] in (before[200], after[200]):
+        raise ScenarioError("axi_reset: stale and fresh window words must differ")
+    case.axi_reset(hold=4, first_read=first_read)
+    case.read(block.ADDRESS_RV_SEQ)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.read(block.ADDRESS_CTRL)
+    case.read(block.ADDRESS_SB_ENTRY)
+    case.wait_results()
+    case.read(window_address(5))
+
+    # Decoding goes on with the non-default sequence (R9)
+    case.note("after reset")
+    case.transmit(tb, 14, 0, e, index=2, amplitude=3, sigma=6, expect={"count": 3, "rv": 1})
+    case.transmit(other, 13, 1, e, index=1, amplitude=3, sigma=6, expect={"count": 2, "rv": 2})
+
+    # AXI reset in mid-traffic with a write offered at its edge (R6)
+    case.wait_codeword(case.sent - 1)
+    case.note("reset in write")
+    case.write(block.ADDRESS_SB_ENTRY, 9, nowait=True)
+    case.axi_reset(hold=6, first_read=lambda: case.read(block.ADDRESS_SB_ENTRY))
+    case.read(block.ADDRESS_RV_SEQ)
+    case.read(block.ADDRESS_ID)
+    case.wait_results()
+
+    # Third reset while idle, then an entry from before it still combines
+    case.note("idle reset")
+    case.transmit(other, 30, 2, 4000, index=0, initial=True, resv1=(3, 2), amplitude=3, sigma=6,
+                  expect={"entry": 0, "rv": 3})
+    case.wait_results()
+    case.axi_reset(hold=2, first_read=lambda: case.read(block.ADDRESS_CTRL))
+    case.transmit(other, 33, 2, 4000, index=1, amplitude=3, sigma=6, expect={"entry": 0, "count": 2, "rv": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
+def case_metric(case):
+    """Low-SNR N = 1,024, K = 88, E = 8,192 codewords with large frozen-bit penalties (S3)."""
+    case.watchdog(200)
+    case.res_ready(ALWAYS)
+    a = 64
+    e = 8192
+    for number, (amplitude, sigma) in enumerate(((0.5, 20), (0, 31), (1, 16), (2, 14))):
+        case.note(f"snr {number}")
+        tb = TransportBlock(case, a)
+        case.transmit(tb, number, number, e, amplitude=amplitude, sigma=sigma)
+    tb = TransportBlock(case, a)
+    case.note("saturated")
+    case.transmit(tb, 10, 5, e, llrs=[int(value) for value in case.random.choice([-32, 31], e)])
+    case.transmit(tb, 11, 5, e, llrs=[31 if bit == 0 else -32 for bit in code.sci2_encode(tb.bits(0), e, a)])
+    case.wait_results()
+    case.read(block.ADDRESS_CRC_FAIL)
+    case.end()
+
+
+CASES = {
+    "workload": (case_workload, 11),
+    "redecode": (case_redecode, 12),
+    "combine": (case_combine, 13),
+    "rates": (case_rates, 14),
+    "errors": (case_errors, 15),
+    "tracker": (case_tracker, 16),
+    "backpressure": (case_backpressure, 17),
+    "axi": (case_axi, 18),
+    "core_reset": (case_core_reset, 19),
+    "axi_reset": (case_axi_reset, 20),
+    "metric": (case_metric, 21),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--list-sizes", type=int, nargs="+", default=list(LIST_SIZES))
+    args = parser.parse_args()
+
+    for name in args.names or CASES:
+        function, seed = CASES[name]
+        print(f"case {name}")
+        case = Case(name, seed, sorted(args.list_sizes))
+        function(case)
+        case.write_files(args.out / name)
+        print(f"case {name}: {case.sent} results, {len(case.beats)} beats, "
+              f"{len(case.commands[case.list_sizes[-1]])} commands")
+
+
+if __name__ == "__main__":
+    main()
