@@ -127,9 +127,11 @@ module scid_tb;
   endtask
 
   function automatic string status_text(input logic [15:0] status);
-    return $sformatf("%04h (pass %0d count %0d len_err %0d desc_err %0d restart %0d entry %0s%0d index %0d rv %0d)",
-                     status, status[0], status[3:1], status[4], status[5], status[6],
-                     status[7] ? "" : "none/", status[11:8], status[13:12], status[15:14]);
+    string entry;
+    entry = status[7] ? $sformatf("%0d", status[11:8]) : "none";
+    return $sformatf("%04h (pass %0d count %0d len_err %0d desc_err %0d restart %0d entry %s index %0d rv %0d)",
+                     status, status[0], status[3:1], status[4], status[5], status[6], entry,
+                     status[13:12], status[15:14]);
   endfunction
 
   // Clocks: axi_clk rises on every second rising edge of core_clk
@@ -866,7 +868,12 @@ module scid_tb;
           repeat (int'(a[15:0])) step();
         end
 
+        // Offer the queued descriptor through the release
         OP_CORE_RELEASE: begin
+          repeat (2) step();
+          if (a[0] && !desc_valid) begin
+            fail_now("no descriptor is offered at the end of the core reset");
+          end
           desc_release_check = desc_valid;
           core_rst_n = 1'b1;
           step();

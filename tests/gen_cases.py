@@ -132,7 +132,9 @@ class Case:
 
     def note(self, text):
         print(f"  {self.name}: {text}")
-        raw = text.encode("ascii")[:12].ljust(12, b"\0")
+        if len(text) > 12:
+            raise ScenarioError(f"{self.name}: label {text!r} is longer than 12 characters")
+        raw = text.encode("ascii").ljust(12, b"\0")
         value = int.from_bytes(raw, "big")
         self.emit(OP_NOTE, b=value >> 64, c=value & ((1 << 64) - 1))
 
@@ -293,8 +295,8 @@ class Case:
         for model in self.blocks.values():
             model.hold_core_reset(True)
 
-    def core_release(self):
-        self.emit(OP_CORE_RELEASE)
+    def core_release(self, offered=True):
+        self.emit(OP_CORE_RELEASE, a=int(offered))
         for model in self.blocks.values():
             model.hold_core_reset(False)
 
@@ -526,7 +528,7 @@ def case_rates(case):
     for number, (n, mode, a, e) in enumerate(choices):
         if code.code_params(e, a)[1] != n or code.code_params(e, a)[3] != mode:
             raise ScenarioError(f"rates: E {e} A {a} does not give N {n}")
-        case.note(f"N{n} {names[mode]} E{e}")
+        case.note(f"E{e} {names[mode]}")
         tb = TransportBlock(case, a)
         case.transmit(tb, number, number % 32, e, amplitude=3, sigma=6, expect={"count": 1})
     case.wait_results()
@@ -1001,7 +1003,7 @@ def case_axi_reset(case):
     case.wait_results()
 
     # AXI reset with a window read waiting on the combine pass (S5)
-    case.note("reset in pass")
+    case.note("in pass")
     before = case.window(0)
     case.transmit(tb, 12, 0, e, index=1, resv1=(2, 0), amplitude=3, sigma=6, expect={"count": 2, "rv": 2})
     after = case.window(0)
@@ -1030,7 +1032,7 @@ def case_axi_reset(case):
 
     # AXI reset in mid-traffic with a write offered at its edge (R6)
     case.wait_codeword(case.sent - 1)
-    case.note("reset in write")
+    case.note("in write")
     case.write(block.ADDRESS_SB_ENTRY, 9, nowait=True)
     case.axi_reset(hold=6, first_read=lambda: case.read(block.ADDRESS_SB_ENTRY))
     case.read(block.ADDRESS_RV_SEQ)
