@@ -216,8 +216,10 @@ The registers are on the AXI4-Lite port. Registers marked core are kept in
 the core domain and reset by ``core_rst_n`` only. An access to them, or to
 the soft-buffer window, while the core is in reset completes with SLVERR
 and read data 0. An access to an unmapped address, or a write to a
-read-only one, completes with SLVERR and has no effect. Writes honor
-``axil_wstrb``.
+read-only one, completes with SLVERR and has no effect, and such a read
+returns 0. Unused register bits read 0. Writes honor ``axil_wstrb``.
+``ID`` and ``SB_ENTRY`` are in the AXI domain and answer while the core is
+in reset.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +261,8 @@ read-only one, completes with SLVERR and has no effect. Writes honor
      - core
      - 0
      - Bits 15:0 open entries, bit 16 front end busy, bit 17 decoder busy,
-       bits 20:18 descriptors queued
+       bits 20:18 descriptors queued. The busy and queue bits depend on
+       timing, so a testbench compares only the open entries
    * - 0x014
      - ``DECODED``
      - RO

@@ -151,8 +151,9 @@ The tracker decides a legal descriptor as follows.
    whatever reservation it hits, and every entry stays as it is.
 3. A descriptor without the flag matches the entries that have a pending
    reservation at its slot and subchannel. When several entries are hit,
-   only those whose reservations after the hit one are exactly the
-   descriptor's own reservations (as a set of slot and subchannel) are kept.
+   only those whose later reservations (in field order after the hit one)
+   are exactly the descriptor's own reservations (as a set of slot and
+   subchannel) are kept.
    If exactly one entry is left, it is the match. Otherwise the job is
    decoded alone and every entry stays as it is.
 4. A match takes the transmission index of the reservation that it hits.
@@ -164,22 +165,32 @@ The tracker decides a legal descriptor as follows.
    the lowest-numbered free one. With no free entry, the tracker evicts the
    entry whose next pending reservation is furthest from the descriptor's
    slot, counted forward modulo 1,024, and never one with a reservation in
-   that slot. Ties go to the lowest entry number. When every entry has a
+   that slot. A reservation already past therefore counts as nearly 1,024
+   slots ahead, so stale entries go first. Ties go to the lowest entry number. When every entry has a
    reservation in that slot, the job is decoded alone.
 6. Any other unmatched descriptor is decoded alone and takes no entry.
 
 The entry update is committed when the combine pass ends, and is dropped
 when the codeword has a length error. A committed entry gets the
-descriptor's reservations, numbered from the job's index plus 1 (at most 3),
-and an expiry timer of 32 slots past its last reservation. An entry whose job
+descriptor's reservations, the k-th of them (k = 0, 1) with index
+min(index + 1 + k, 3), and an expiry timer of 32 slots plus its largest
+offset. An entry whose job
 reserves nothing further is freed. The soft-buffer state takes the job's RV,
 N, A and E, and its combine count becomes 1 on a first transmission or
 restart, or one more than before (at most 7) on a combine.
 
 A slot tick comes every ``SLOT_LEN`` core_clk cycles. Each tick decrements
 every open entry's expiry timer, and an entry whose timer reaches zero is
-freed. The entry of the job in the front end does not expire while the job
-is there.
+freed. Ticks skip the entry of the job in the front end, so it does not age
+while the job is there. The restart and eviction counters count at the
+commit, so a job with a length error counts in neither.
+
+A job decoded alone, for any reason, has index 0 and the RV at index 0, a
+combine count of 1, and no entry in its status. A length error makes the
+job decoded alone, whatever the tracker had decided. The result of an
+illegal descriptor has only the descriptor-error bit in its status, and
+counts in ``DECODED`` and, because its pass bit is clear, in
+``CRC_FAIL``.
 
 Combining
 ---------
