@@ -58,14 +58,41 @@ module scid_combiner
   endfunction
 
   logic [6:0] last_word;
-  logic [6:0] k;
   logic       scan_done;
   logic       crc_done;
   logic [6:0] word;
   logic       read_slot;
   logic       pipeline_empty;
 
-  assign k = a + 7'd24;
+  // Hold the ranks of the job
+  logic [6:0] first_rank;
+  logic [6:0] second_rank;
+  logic [6:0] crc_rank;
+  logic [6:0] last_rank;
+  logic [5:0] last_payload;
+  logic [5:0] first_bit;
+  logic [5:0] second_bit;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      first_rank <= {1'b0, rv_pos};
+      second_rank <= {1'b0, rv_pos} + 7'd1;
+      crc_rank <= a;
+      last_rank <= a + 7'd23;
+      last_payload <= 6'(a - 7'd1);
+      first_bit <= rv_pos;
+      second_bit <= rv_pos + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_macro <= 3'd0;
+    end else if (start) begin
+      sb_macro <= entry[3:1];
+    end
+  end
+
 
   // Sequence the job
   always_ff @(posedge clk) begin
@@ -138,7 +165,7 @@ module scid_combiner
   logic [5:0]  crc_index;
   logic        crc_bit;
 
-  assign crc_bit = ((crc_index == rv_pos) && rv_diff[1]) || ((crc_index == rv_pos + 6'd1) && rv_diff[0]);
+  assign crc_bit = ((crc_index == first_bit) && rv_diff[1]) || ((crc_index == second_bit) && rv_diff[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +179,7 @@ module scid_combiner
     end else if (!crc_done) begin
       crc <= {crc[22:0], 1'b0} ^ ((crc_bit ^ crc[23]) ? CRC_POLY : 24'd0);
       crc_index <= crc_index + 6'd1;
-      if ({1'b0, crc_index} == a - 7'd1) begin
+      if (crc_index == last_payload) begin
         crc_done <= 1'b1;
       end
     end
@@ -190,7 +217,7 @@ module scid_combiner
       if (emit) begin
         pending <= pending & (pending - 16'd1);
         rank <= rank + 7'd1;
-        if (rank == k - 7'd1) begin
+        if (rank == last_rank) begin
           scan_done <= 1'b1;
         end
       end else if (chunks_left) begin
@@ -208,13 +235,13 @@ module scid_combiner
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      if (rank == {1'b0, rv_pos}) begin
+      if (rank == first_rank) begin
         first_position <= found;
       end
-      if (rank == {1'b0, rv_pos} + 7'd1) begin
+      if (rank == second_rank) begin
         second_position <= found;
       end
-      if (rank >= a) begin
+      if (rank >= crc_rank) begin
         crc_position[0] <= found;
         for (int slot = 1; slot < CRC_BITS; slot++) begin
           crc_position[slot] <= crc_position[slot - 1];
@@ -374,7 +401,6 @@ module scid_combiner
     end
   end
 
-  assign sb_macro = entry[3:1];
   assign st_write_data = sb_write_data;
 
 endmodule

@@ -52,14 +52,77 @@ module scid_frozen
 
   assign k_in = a + 7'd24;
 
-  // Capture the job and its code length
+  // Find the code length from parallel compares
+  // Every threshold of TS 38.212 section 5.3.1 is compared with a constant at
+  // once, so that N and the mode are ready one cycle after start.
+  logic [13:0] e_above;
+  logic [13:0] e_near;
+  logic [13:0] e_order;
+  logic [10:5] e_covers;
+  logic [6:0]  k_above;
+  logic [17:0] e_times_nine;
+  logic [17:0] e_times_seven;
+  logic        near_power;
+  logic        reduce;
+  logic [10:5] length_at_least;
+  logic [10:5] length_is;
+  logic [3:0]  log2n_next;
+  logic        repeat_next;
+  logic [1:0]  mode_next;
+
+  always_comb begin
+    for (int power = 0; power < 14; power++) begin
+      e_above[power] = (e > 14'(1 << power));
+      e_near[power] = ({e, 4'b0000} <= 18'(9 << power));
+    end
+    for (int power = 0; power < 14; power++) begin
+      e_order[power] = (power == 0) ? !e_above[0] : (e_above[power - 1] && !e_above[power]);
+    end
+    for (int power = 5; power <= 10; power++) begin
+      e_covers[power] = (e >= 14'(1 << power));
+    end
+    for (int power = 0; power < 7; power++) begin
+      k_above[power] = (k_in > 7'(1 << power));
+    end
+    e_times_nine = {1'b0, e, 3'b000} + {4'd0, e};
+    e_times_seven = {1'b0, e, 3'b000} - {4'd0, e};
+    near_power = |(e_order & e_near);
+    reduce = near_power && ({7'd0, k_in, 4'b0000} < e_times_nine);
+
+    for (int power = 6; power <= 10; power++) begin
+      length_at_least[power] = (reduce ? e_above[power] : e_above[power - 1]) && k_above[power - 4];
+    end
+    length_at_least[5] = 1'b1;
+    for (int power = 5; power < 10; power++) begin
+      length_is[power] = length_at_least[power] && !length_at_least[power + 1];
+    end
+    length_is[10] = length_at_least[10];
+
+    log2n_next = 4'd0;
+    repeat_next = 1'b0;
+    for (int power = 5; power <= 10; power++) begin
+      if (length_is[power]) begin
+        log2n_next = log2n_next | 4'(power);
+      end
+      repeat_next = repeat_next || (length_is[power] && e_covers[power]);
+    end
+    if (repeat_next) begin
+      mode_next = MODE_REPEAT;
+    end else if ({7'd0, k_in, 4'b0000} <= e_times_seven) begin
+      mode_next = MODE_PUNCTURE;
+    end else begin
+      mode_next = MODE_SHORTEN;
+    end
+  end
+
+  // Capture the job
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log2n <= 4'd5;
       mode <= MODE_REPEAT;
     end else if (start) begin
-      log2n <= code_log2n(e, k_in);
-      mode <= rate_mode(e, code_log2n(e, k_in), k_in);
+      log2n <= log2n_next;
+      mode <= mode_next;
     end
   end
 
@@ -71,8 +134,8 @@ module scid_frozen
 
   // Rate-matching exclusions
   logic [10:0] length;
-  logic [10:0] punctured;
   logic [14:0] triple_length;
+  logic [10:0] punctured;
   logic [10:0] upper_limit;
   logic [10:0] lower_limit;
   logic        above_three_quarters;
@@ -80,12 +143,16 @@ module scid_frozen
   logic [10:0] high_limit;
   logic [10:0] position_limit;
 
+  // N is a power of two from 32, so 3N + 3 and 9N + 15 need no adder
   assign length = 11'd1 << log2n;
-  assign punctured = length - job_e;
-  assign triple_length = {4'd0, length} + {3'd0, length, 1'b0};
-  assign above_three_quarters = ({2'd0, job_e, 2'b00} >= triple_length);
-  assign upper_limit = 11'((triple_length - {3'd0, job_e, 1'b0} + 15'd3) >> 2);
-  assign lower_limit = 11'(({4'd0, length} + {1'b0, length, 3'b000} - {2'd0, job_e, 2'b00} + 15'd15) >> 4);
+  assign triple_length = {4'd0, length} | {3'd0, length, 1'b0};
+
+  always_ff @(posedge clk) begin
+    punctured <= length - job_e;
+    above_three_quarters <= ({2'd0, job_e, 2'b00} >= triple_length);
+    upper_limit <= 11'(((triple_length | 15'd3) - {3'd0, job_e, 1'b0}) >> 2);
+    lower_limit <= 11'((({4'd0, length} | {1'b0, length, 3'b000} | 15'd15) - {2'd0, job_e, 2'b00}) >> 4);
+  end
 
   always_ff @(posedge clk) begin
     case (mode)
@@ -165,8 +232,7 @@ module scid_frozen
     for (int lane = 0; lane < LANES; lane++) begin
       mapped_position[lane] <= fetch_position[lane];
       mapped_index[lane] <= deinterleave(fetch_position[lane], log2n);
-      mapped_in_code[lane] <= below_length(fetch_position[lane][9:5], log2n)
-                              && ({1'b0, fetch_position[lane]} >= position_limit);
+      mapped_in_code[lane] <= below_length(fetch_position[lane][9:5], log2n);
     end
   end
 
@@ -187,6 +253,7 @@ module scid_frozen
     for (int lane = 0; lane < LANES; lane++) begin
       checked_position[lane] <= mapped_position[lane];
       eligible[lane] <= mapped_in_code[lane]
+                        && ({1'b0, mapped_position[lane]} >= position_limit)
                         && ({1'b0, mapped_index[lane]} >= low_limit)
                         && ({1'b0, mapped_index[lane]} < high_limit);
     end
@@ -264,7 +331,7 @@ module scid_frozen
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       frozen <= '1;
-    end else begin
+    end else if (clear_valid != '0) begin
       frozen <= frozen & ~information;
     end
   end

@@ -31,6 +31,7 @@ module scid_ingest
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
+    PREPARE,
     FIRST,
     REPEAT,
     DRAIN,
@@ -135,6 +136,9 @@ module scid_ingest
   logic [2:0]  offset;
   logic [9:0]  last_beat_before;
   logic [7:0]  last_mask;
+  logic [3:0]  order;
+  logic [6:0]  puncture_groups;
+  logic        single_beat;
 
   assign length = 11'd1 << log2n;
   assign punctured = (mode == MODE_PUNCTURE) ? 10'(length - e[10:0]) : 10'd0;
@@ -142,6 +146,9 @@ module scid_ingest
 
   always_ff @(posedge clk) begin
     if (phase == SETUP) begin
+      order <= log2n;
+      puncture_groups <= punctured[9:3];
+      single_beat <= (final_beat == 10'd0);
       small_code <= (log2n < 4'd8);
       shorten <= (mode == MODE_SHORTEN);
       repeat_mode <= (mode == MODE_REPEAT);
@@ -172,7 +179,7 @@ module scid_ingest
   logic [15:0] window_short;
   logic [5:0]  window_data [16];
   logic [63:0] group_values;
-  logic [3:0]  window_index [8];
+  logic [7:0]  window_value [16];
 
   assign need = !beat_negative && !beat_beyond && !ended;
 
@@ -222,14 +229,21 @@ module scid_ingest
       window_data[lane] = previous_data[6 * lane +: 6];
       window_data[lane + 8] = head_data[6 * lane +: 6];
     end
-    for (int lane = 0; lane < 8; lane++) begin
-      window_index[lane] = 4'd8 - {1'b0, offset} + 4'(lane);
-      if (window_valid[window_index[lane]]) begin
-        group_values[8 * lane +: 8] = 8'(signed'(window_data[window_index[lane]]));
-      end else if (window_short[window_index[lane]]) begin
-        group_values[8 * lane +: 8] = 8'd127;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (window_valid[lane]) begin
+        window_value[lane] = 8'(signed'(window_data[lane]));
+      end else if (window_short[lane]) begin
+        window_value[lane] = 8'd127;
       end else begin
-        group_values[8 * lane +: 8] = 8'd0;
+        window_value[lane] = 8'd0;
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      group_values[8 * lane +: 8] = 8'd0;
+      for (int shift = 0; shift < 8; shift++) begin
+        if (offset == 3'(shift)) begin
+          group_values[8 * lane +: 8] = window_value[8 + lane - shift];
+        end
       end
     end
   end
@@ -260,6 +274,9 @@ module scid_ingest
           end
         end
         SETUP: begin
+          phase <= PREPARE;
+        end
+        PREPARE: begin
           phase <= FIRST;
         end
         FIRST: begin
@@ -314,11 +331,11 @@ module scid_ingest
 
   // Track the group and beat indices
   always_ff @(posedge clk) begin
-    if (phase == SETUP) begin
+    if (phase == PREPARE) begin
       group <= 7'd0;
-      beat <= -{4'd0, punctured[9:3]};
-      beat_negative <= (punctured[9:3] != 7'd0);
-      beat_at_last <= (punctured[9:3] == 7'd0) && (final_beat == 10'd0);
+      beat <= -{4'd0, puncture_groups};
+      beat_negative <= (puncture_groups != 7'd0);
+      beat_at_last <= (puncture_groups == 7'd0) && single_beat;
       beat_beyond <= 1'b0;
       previous_valid <= 8'h00;
       previous_short <= 8'h00;
@@ -376,7 +393,7 @@ module scid_ingest
       if ((phase == REPEAT) && step && !small_code) begin
         held_write <= !held_write;
       end
-      if (stage_valid[4] && !small_code) begin
+      if (stage_valid[3] && !small_code) begin
         held_read <= !held_read;
       end
     end
@@ -400,7 +417,7 @@ module scid_ingest
   logic        engine_issue;
 
   assign engine_ready = !small_code || !engine_busy;
-  assign engine_position = small_position({engine_group, engine_lane}, log2n);
+  assign engine_position = small_position({engine_group, engine_lane}, order);
   assign engine_op = engine_ops[engine_lane];
   assign engine_issue = engine_busy && !engine_waiting && (engine_op != OP_SKIP);
 
@@ -441,21 +458,27 @@ module scid_ingest
     end
   end
 
+  // Pick the operand one cycle before the word returns
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      if (small_code) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          operand[8 * lane +: 8] <= engine_values[8 * engine_lane +: 8];
+        end
+        add_lanes <= (engine_op == OP_ADD) ? (8'd1 << engine_position[2:0]) : 8'd0;
+        replace_lanes <= (engine_op == OP_REPLACE) ? (8'd1 << engine_position[2:0]) : 8'd0;
+      end else begin
+        for (int lane = 0; lane < 8; lane++) begin
+          operand[8 * lane +: 8] <= 8'(signed'(held_data[held_read][6 * lane +: 6]));
+        end
+        add_lanes <= held_valid[held_read];
+        replace_lanes <= 8'd0;
+      end
+    end
+  end
+
   // Modify the returned word
   always_comb begin
-    if (small_code) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operand[8 * lane +: 8] = engine_values[8 * engine_lane +: 8];
-      end
-      add_lanes = (engine_op == OP_ADD) ? (8'd1 << engine_position[2:0]) : 8'd0;
-      replace_lanes = (engine_op == OP_REPLACE) ? (8'd1 << engine_position[2:0]) : 8'd0;
-    end else begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operand[8 * lane +: 8] = 8'(signed'(held_data[held_read][6 * lane +: 6]));
-      end
-      add_lanes = held_valid[held_read];
-      replace_lanes = 8'd0;
-    end
     for (int lane = 0; lane < 8; lane++) begin
       if (replace_lanes[lane]) begin
         modified[8 * lane +: 8] = operand[8 * lane +: 8];
@@ -480,7 +503,7 @@ module scid_ingest
 
   assign first_write = (phase == FIRST) && step && !small_code;
   assign issue_read = ((phase == REPEAT) && step && !small_code) || engine_issue;
-  assign read_word = small_code ? {3'd0, engine_position[6:3]} : group_word(group, log2n);
+  assign read_word = small_code ? {3'd0, engine_position[6:3]} : group_word(group, order);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -498,7 +521,9 @@ module scid_ingest
       st_write_data <= modified_word;
     end else begin
       st_address <= read_word;
-      st_write_data <= group_values;
+      if (first_write) begin
+        st_write_data <= group_values;
+      end
     end
   end
 

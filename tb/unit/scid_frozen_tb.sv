@@ -58,6 +58,28 @@ module scid_frozen_tb;
       $display("FAIL busy after reset");
     end
 
+    // Sweep every legal E and A for the code length and mode
+    if ($test$plusargs("sweep")) begin
+      for (int a_sweep = 2; a_sweep <= 64; a_sweep++) begin
+        for (int e_sweep = a_sweep + 24; e_sweep <= 8192; e_sweep++) begin
+          start = 1'b1;
+          e = 14'(e_sweep);
+          a = 7'(a_sweep);
+          @(negedge clk);
+          if ((log2n != scid_pkg::code_log2n(e, a + 7'd24))
+              || (mode != scid_pkg::rate_mode(e, scid_pkg::code_log2n(e, a + 7'd24), a + 7'd24))) begin
+            failed++;
+            $display("FAIL sweep E=%0d A=%0d: log2n %0d mode %0d", e_sweep, a_sweep, log2n, mode);
+          end
+        end
+        $display("frozen: code length swept for A = %0d", a_sweep);
+      end
+      start = 1'b0;
+      while (busy) begin
+        @(negedge clk);
+      end
+    end
+
     forever begin
       fields = $fscanf(file, "%d %d %d %d %h\n", e_value, a_value, expected_log2n, expected_mode, expected_mask);
       if (fields != 5) begin

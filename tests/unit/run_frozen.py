@@ -37,7 +37,7 @@ def main():
 
     sources = unit_common.rtl("scid_pkg", "scid_reliability_rom", "scid_frozen")
     sources.append(str(unit_common.ROOT / "tb" / "unit" / "scid_frozen_tb.sv"))
-    unit_common.build_and_run("scid_frozen_tb", sources, folder, [f"+vectors={vectors}"])
+    unit_common.build_and_run("scid_frozen_tb", sources, folder, [f"+vectors={vectors}", "+sweep"])
 
 
 if __name__ == "__main__":
