@@ -31,7 +31,11 @@ module scid_tb;
   localparam longint STALL_CYCLES = 60000;
   localparam int ERROR_LIMIT = 20;
 
+  // A window read may wait for one combine pass of 300 core cycles, plus its own access
+  localparam longint WINDOW_WAIT_LIMIT = 160;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_WINDOW = 12'h800;
   localparam logic [1:0] RESP_OKAY = 2'b00;
 
   // Ports
@@ -334,6 +338,8 @@ module scid_tb;
   longint aw_fire_edge = -1;
   longint w_fire_edge = -1;
   longint b_fire_edge = -1;
+  longint r_valid_edge = -1;
+  logic   r_valid_seen = 1'b0;
   logic [31:0] r_seen_data;
   logic [1:0]  r_seen_resp;
   logic [1:0]  b_seen_resp;
@@ -414,6 +420,13 @@ module scid_tb;
         ar_fire_edge = axi_edge;
         reads_outstanding++;
       end
+      if (axil_rvalid === 1'b1 && !r_valid_seen) begin
+        r_valid_edge = axi_edge;
+        r_valid_seen = 1'b1;
+      end
+      if (r_fire) begin
+        r_valid_seen = 1'b0;
+      end
       if (r_fire && reads_outstanding > 0) begin
         r_fire_edge = axi_edge;
         r_seen_data = axil_rdata;
@@ -466,6 +479,10 @@ module scid_tb;
                             input longint latency);
     logic [31:0] expected;
     expected = request.expect_id ? id_value : request.data;
+    if (request.address >= ADDR_WINDOW && response === RESP_OKAY && latency > WINDOW_WAIT_LIMIT) begin
+      report_error($sformatf("AXI window read %03h answered after %0d AXI cycles (%0d core cycles), more than one combine pass of 300",
+                             request.address, latency, 2 * latency));
+    end
     if (response !== request.response) begin
       report_error($sformatf("AXI read %03h: response %0d, expected %0d (data %h)",
                              request.address, response, request.response, data));
@@ -549,7 +566,7 @@ module scid_tb;
         if (r_fire_edge == axi_edge && r_fire_edge > read_start_edge) begin
           read_active = 1'b0;
           last_read_data = r_seen_data;
-          check_read(read_request, r_seen_data, r_seen_resp, r_fire_edge - read_accept_edge);
+          check_read(read_request, r_seen_data, r_seen_resp, r_valid_edge - read_accept_edge);
         end
       end
       if (!read_active && read_queue.size() > 0) begin
@@ -575,6 +592,7 @@ module scid_tb;
     w_taken = 1'b0;
     reads_outstanding = 0;
     writes_outstanding = 0;
+    r_valid_seen = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------
