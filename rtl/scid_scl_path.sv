@@ -1,0 +1,347 @@
+// SCL path datapath
+
+module scid_scl_path (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Operand loads
+  input  logic         load_a,
+  input  logic         load_b,
+  input  logic [127:0] xbar_operand,
+  input  logic [3:0]   staging_load,
+  input  logic [63:0]  staging_data,
+
+  // Left partial sums for g
+  input  logic         b_strobe,
+  input  logic         b_small,
+  input  logic [3:0]   b_offset,
+  input  logic         b_base,
+  input  logic [4:0]   b_levels,
+  input  logic [4:0]   ps_write,
+  input  logic [4:0]   ps_rotate,
+  input  logic [79:0]  ps_heads_in,
+  output logic [79:0]  ps_heads_out,
+
+  // f/g step
+  input  logic         compute,
+  input  logic         compute_g,
+  input  logic         compute_small,
+  input  logic [1:0]   compute_half,
+  input  logic         compute_bypass,
+  input  logic [3:0]   store_stage,
+  output logic [127:0] result,
+
+  // Small-stage operand towards the crossbar
+  input  logic [1:0]   read_stage,
+  output logic [127:0] small_operand,
+
+  // Frozen-bit penalty
+  input  logic         penalty_sum,
+  input  logic [15:0]  penalty_lanes,
+  input  logic         penalty_add,
+  input  logic         penalty_subtract,
+  input  logic [11:0]  minimum_metric,
+  output logic [11:0]  penalized_metric,
+
+  // Leaf candidates and survivor update
+  input  logic         candidate_strobe,
+  output logic [11:0]  candidate_metric0,
+  output logic [11:0]  candidate_metric1,
+  input  logic         apply,
+  input  logic [11:0]  apply_metric,
+  input  logic         apply_bit,
+  input  logic [15:0]  apply_partial_sums,
+  input  logic [15:0]  leaf_mask,
+  output logic [15:0]  partial_sums,
+
+  input  logic         job_start,
+  input  logic         partial_clear,
+  output logic [11:0]  metric
+);
+
+  localparam logic [11:0] METRIC_MAX = 12'd4095;
+
+  logic [63:0]  operand_a_low;
+  logic [63:0]  operand_a_high;
+  logic [63:0]  operand_b_low;
+  logic [63:0]  operand_b_high;
+  logic [127:0] operand_a;
+  logic [127:0] operand_b;
+  logic [15:0]  b_bits;
+  logic [127:0] fg_out;
+  logic [127:0] stage4;
+  logic [63:0]  stage3;
+  logic [31:0]  stage2;
+  logic [15:0]  stage1;
+  logic [9:0]   penalty_low;
+  logic [9:0]   penalty_high;
+
+  // Magnitude of an LLR that never holds -128
+  function automatic logic [6:0] magnitude(input logic [7:0] value);
+    logic [6:0] negated;
+    negated = 7'd0 - value[6:0];
+    return value[7] ? negated[6:0] : value[6:0];
+  endfunction
+
+  // Min-sum f
+  function automatic logic [7:0] f_lane(input logic [7:0] upper, input logic [7:0] lower);
+    logic [6:0] upper_mag;
+    logic [6:0] lower_mag;
+    logic [6:0] smallest;
+    upper_mag = magnitude(upper);
+    lower_mag = magnitude(lower);
+    smallest = (upper_mag < lower_mag) ? upper_mag : lower_mag;
+    return (upper[7] ^ lower[7]) ? (8'd0 - {1'b0, smallest}) : {1'b0, smallest};
+  endfunction
+
+  // g with symmetric saturation
+  function automatic logic [7:0] g_lane(input logic [7:0] upper, input logic [7:0] lower, input logic bit_value);
+    logic signed [8:0] upper_wide;
+    logic signed [8:0] lower_wide;
+    logic signed [8:0] sum;
+    upper_wide = {upper[7], upper};
+    lower_wide = {lower[7], lower};
+    sum = bit_value ? (lower_wide - upper_wide) : (lower_wide + upper_wide);
+    if (sum > 9'sd127) begin
+      return 8'sd127;
+    end else if (sum < -9'sd127) begin
+      return -8'sd127;
+    end
+    return sum[7:0];
+  endfunction
+
+  // Saturating metric sum
+  function automatic logic [11:0] metric_add(input logic [11:0] base, input logic [10:0] addend);
+    logic [12:0] sum;
+    sum = {1'b0, base} + {2'b00, addend};
+    return sum[12] ? METRIC_MAX : sum[11:0];
+  endfunction
+
+  // Operand A, loaded from the crossbar, the staging word or the own result
+  logic a_low_enable;
+  logic a_high_enable;
+  logic a_low_clk;
+  logic a_high_clk;
+  logic load_bypass;
+
+  assign load_bypass = compute & compute_bypass;
+  assign a_low_enable = load_a | staging_load[0] | load_bypass;
+  assign a_high_enable = load_a | staging_load[1] | load_bypass;
+
+  scid_clock_gate #(.DRIVE(3)) u_gate_a_low (.clk(clk), .enable(a_low_enable), .scan_en(scan_en), .gated_clk(a_low_clk));
+  scid_clock_gate #(.DRIVE(3)) u_gate_a_high (.clk(clk), .enable(a_high_enable), .scan_en(scan_en), .gated_clk(a_high_clk));
+
+  always_ff @(posedge a_low_clk) begin
+    if (load_a) begin
+      operand_a_low <= xbar_operand[63:0];
+    end else if (staging_load[0]) begin
+      operand_a_low <= staging_data;
+    end else begin
+      operand_a_low <= fg_out[63:0];
+    end
+  end
+
+  always_ff @(posedge a_high_clk) begin
+    if (load_a) begin
+      operand_a_high <= xbar_operand[127:64];
+    end else if (staging_load[1]) begin
+      operand_a_high <= staging_data;
+    end else begin
+      operand_a_high <= fg_out[127:64];
+    end
+  end
+
+  // Operand B, loaded from the crossbar or the staging word
+  logic b_low_clk;
+  logic b_high_clk;
+
+  scid_clock_gate #(.DRIVE(3)) u_gate_b_low (.clk(clk), .enable(load_b | staging_load[2]), .scan_en(scan_en), .gated_clk(b_low_clk));
+  scid_clock_gate #(.DRIVE(3)) u_gate_b_high (.clk(clk), .enable(load_b | staging_load[3]), .scan_en(scan_en), .gated_clk(b_high_clk));
+
+  always_ff @(posedge b_low_clk) begin
+    operand_b_low <= load_b ? xbar_operand[63:0] : staging_data;
+  end
+
+  always_ff @(posedge b_high_clk) begin
+    operand_b_high <= load_b ? xbar_operand[127:64] : staging_data;
+  end
+
+  assign operand_a = {operand_a_high, operand_a_low};
+  assign operand_b = {operand_b_high, operand_b_low};
+
+  // Partial-sum storage, one rotating register per stage 4 to 8
+  logic [15:0] b_value;
+  logic [15:0] chain_value;
+
+  always_comb begin
+    chain_value = b_base ? partial_sums : 16'd0;
+    for (int level = 0; level < 5; level++) begin
+      if (b_levels[level]) begin
+        chain_value = chain_value ^ ps_heads_in[16 * level +: 16];
+      end
+    end
+    b_value = b_small ? (partial_sums >> b_offset) : chain_value;
+  end
+
+  for (genvar level = 0; level < 5; level++) begin : g_ps
+    localparam int CHUNKS = 1 << level;
+    localparam int WIDTH = 16 * CHUNKS;
+    localparam int DRIVE = (WIDTH > 128) ? 5 : (WIDTH > 64) ? 4 : (WIDTH > 32) ? 3 : 2;
+    logic [WIDTH-1:0] storage;
+    logic level_clk;
+
+    scid_clock_gate #(.DRIVE(DRIVE)) u_gate (
+      .clk(clk),
+      .enable(b_strobe & (ps_write[level] | ps_rotate[level])),
+      .scan_en(scan_en),
+      .gated_clk(level_clk)
+    );
+
+    // Shift one chunk towards the head, refill the tail
+    if (CHUNKS == 1) begin : g_single
+      always_ff @(posedge level_clk) begin
+        if (ps_write[level]) begin
+          storage <= chain_value;
+        end
+      end
+    end else begin : g_multi
+      always_ff @(posedge level_clk) begin
+        storage <= {ps_write[level] ? chain_value : storage[15:0], storage[WIDTH-1:16]};
+      end
+    end
+
+    assign ps_heads_out[16 * level +: 16] = storage[15:0];
+  end
+
+  // Register the g bits of the step
+  always_ff @(posedge clk) begin
+    if (b_strobe) begin
+      b_bits <= b_value;
+    end
+  end
+
+  // Sixteen f/g lanes
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [7:0] upper;
+      logic [7:0] lower;
+      upper = operand_a[8 * lane +: 8];
+      lower = operand_b[8 * lane +: 8];
+      if (compute_small) begin
+        lower = operand_a[8 * ((lane + (1 << compute_half)) % 16) +: 8];
+      end
+      fg_out[8 * lane +: 8] = compute_g ? g_lane(upper, lower, b_bits[lane]) : f_lane(upper, lower);
+    end
+  end
+
+  // Result register
+  logic result_clk;
+
+  scid_clock_gate #(.DRIVE(4)) u_gate_result (.clk(clk), .enable(compute), .scan_en(scan_en), .gated_clk(result_clk));
+
+  always_ff @(posedge result_clk) begin
+    result <= fg_out;
+  end
+
+  // Small-stage LLR registers, written by the own path only
+  logic stage4_clk;
+  logic stage3_clk;
+  logic stage2_clk;
+  logic stage1_clk;
+
+  scid_clock_gate #(.DRIVE(4)) u_gate_stage4 (.clk(clk), .enable(compute & store_stage[3]), .scan_en(scan_en), .gated_clk(stage4_clk));
+  scid_clock_gate #(.DRIVE(3)) u_gate_stage3 (.clk(clk), .enable(compute & store_stage[2]), .scan_en(scan_en), .gated_clk(stage3_clk));
+  scid_clock_gate #(.DRIVE(2)) u_gate_stage2 (.clk(clk), .enable(compute & store_stage[1]), .scan_en(scan_en), .gated_clk(stage2_clk));
+  scid_clock_gate #(.DRIVE(2)) u_gate_stage1 (.clk(clk), .enable(compute & store_stage[0]), .scan_en(scan_en), .gated_clk(stage1_clk));
+
+  always_ff @(posedge stage4_clk) begin
+    stage4 <= fg_out;
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    stage3 <= fg_out[63:0];
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2 <= fg_out[31:0];
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    stage1 <= fg_out[15:0];
+  end
+
+  // Present one small stage to the crossbar
+  always_comb begin
+    case (read_stage)
+      2'd0: small_operand = {112'd0, stage1};
+      2'd1: small_operand = {96'd0, stage2};
+      2'd2: small_operand = {64'd0, stage3};
+      default: small_operand = stage4;
+    endcase
+  end
+
+  // Penalty sums of negative LLRs, two half sums
+  always_ff @(posedge clk) begin
+    if (penalty_sum) begin
+      logic [9:0] low_sum;
+      logic [9:0] high_sum;
+      low_sum = 10'd0;
+      high_sum = 10'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (penalty_lanes[lane] && result[8 * lane + 7]) begin
+          low_sum = low_sum + {3'd0, magnitude(result[8 * lane +: 8])};
+        end
+        if (penalty_lanes[lane + 8] && result[8 * lane + 71]) begin
+          high_sum = high_sum + {3'd0, magnitude(result[8 * lane + 64 +: 8])};
+        end
+      end
+      penalty_low <= low_sum;
+      penalty_high <= high_sum;
+    end
+  end
+
+  // Add the penalty with saturation
+  always_ff @(posedge clk) begin
+    if (penalty_add) begin
+      logic [13:0] total;
+      total = {2'd0, metric} + {4'd0, penalty_low} + {4'd0, penalty_high};
+      penalized_metric <= (total > 14'd4095) ? METRIC_MAX : total[11:0];
+    end
+  end
+
+  // Leaf candidates from the leaf LLR in lane 0
+  always_ff @(posedge clk) begin
+    if (candidate_strobe) begin
+      logic [6:0] leaf_magnitude;
+      leaf_magnitude = magnitude(result[7:0]);
+      candidate_metric0 <= result[7] ? metric_add(metric, {4'd0, leaf_magnitude}) : metric;
+      candidate_metric1 <= result[7] ? metric : metric_add(metric, {4'd0, leaf_magnitude});
+    end
+  end
+
+  // Path metric
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      metric <= 12'd0;
+    end else if (job_start) begin
+      metric <= 12'd0;
+    end else if (apply) begin
+      metric <= apply_metric;
+    end else if (penalty_subtract) begin
+      metric <= penalized_metric - minimum_metric;
+    end
+  end
+
+  // Partial sums of the current 16-leaf node, copied at every survivor update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_sums <= 16'd0;
+    end else if (job_start || partial_clear) begin
+      partial_sums <= 16'd0;
+    end else if (apply) begin
+      partial_sums <= apply_partial_sums ^ (apply_bit ? leaf_mask : 16'd0);
+    end
+  end
+
+endmodule
