@@ -81,7 +81,7 @@ module scid_combiner_tb;
 
   // Check the macro select and the busy macro
   always @(posedge clk) begin
-    if (rst_n && busy && (sb_busy_macros != (8'd1 << entry[3:1]))) begin
+    if (rst_n && busy && !start && (sb_busy_macros != (8'd1 << entry[3:1]))) begin
       $fatal(1, "sb_busy_macros %02h while entry %0d is busy", sb_busy_macros, entry);
     end
     if (rst_n && sb_enable && (sb_macro != entry[3:1])) begin
@@ -134,6 +134,28 @@ module scid_combiner_tb;
       words = (1 << log2n_value) / 8;
       for (int word = 0; word < words; word++) begin
         fields = $fscanf(file, "%h %h %h\n", stored[word], staged[word], result[word]);
+      end
+
+      // Reset in mid-pass on every tenth case, then run it in the first cycle after
+      if ((passed + failed) % 10 == 5) begin
+        start = 1'b1;
+        copy = copy_value[0];
+        entry = 4'(entry_value);
+        log2n = 4'(log2n_value);
+        a = 7'(a_value);
+        rv_pos = 6'(rv_pos_value);
+        rv_diff = 2'(rv_diff_value);
+        frozen = mask;
+        @(negedge clk);
+        start = 1'b0;
+        repeat ($urandom_range(1, 300)) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        if (busy || done || sb_enable || st_enable || (sb_busy_macros != 8'd0)) begin
+          failed++;
+          $display("FAIL case %0d: busy, done or a request after reset", case_number);
+        end
       end
 
       // Load both macros, with other data around the entry

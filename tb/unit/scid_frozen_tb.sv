@@ -86,6 +86,23 @@ module scid_frozen_tb;
         break;
       end
 
+      // Reset in mid-walk on every tenth case, then start in the first cycle after
+      if ((passed + failed) % 10 == 5) begin
+        start = 1'b1;
+        e = 14'(e_value);
+        a = 7'(a_value);
+        @(negedge clk);
+        start = 1'b0;
+        repeat ($urandom_range(1, 200)) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        if (busy || (frozen != '1)) begin
+          failed++;
+          $display("FAIL E=%0d A=%0d: busy or mask not cleared after reset", e_value, a_value);
+        end
+      end
+
       // Start a job and wait for the mask
       start = 1'b1;
       e = 14'(e_value);

@@ -3,6 +3,7 @@
 module scid_ingest_tb;
 
   logic        clk = 1'b0;
+  logic        reset_pin = 1'b0;
   logic        rst_n = 1'b0;
   logic        llr_valid = 1'b0;
   logic        llr_ready;
@@ -25,7 +26,7 @@ module scid_ingest_tb;
   scid_ingest dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .port_rst_n   (rst_n),
+    .port_rst_n   (reset_pin),
     .scan_en      (1'b0),
     .llr_valid    (llr_valid),
     .llr_ready    (llr_ready),
@@ -59,6 +60,11 @@ module scid_ingest_tb;
 
   always #1 clk = !clk;
 
+  // Register the reset pin as the top does
+  always @(posedge clk) begin
+    rst_n <= reset_pin;
+  end
+
   // Check that every write stays inside the code
   int words_in_code = 128;
 
@@ -70,9 +76,15 @@ module scid_ingest_tb;
   end
 
   // Present the LLR stream
+  // The stream is held while the testbench resets the unit, and then restarts
+  // at the next codeword, as the producer does after a core reset.
   int    beat_file;
   int    stall;
   int    last_value;
+  int    sent_codewords = 0;
+  logic  hold_stream = 1'b0;
+  logic  skip_to_last = 1'b0;
+  logic  accepted;
   string beat_path;
 
   initial begin
@@ -82,14 +94,31 @@ module scid_ingest_tb;
     beat_file = $fopen(beat_path, "r");
     @(posedge rst_n);
     while ($fscanf(beat_file, "%h %d %d\n", llr_data, last_value, stall) == 3) begin
-      llr_valid = 1'b0;
-      repeat (stall) @(negedge clk);
-      llr_valid = 1'b1;
-      llr_last = last_value[0];
-      while (!llr_ready) begin
-        @(negedge clk);
+      accepted = 1'b0;
+      while (!accepted) begin
+        while (hold_stream) begin
+          llr_valid = 1'b0;
+          @(negedge clk);
+        end
+        if (skip_to_last) begin
+          skip_to_last = (last_value == 0);
+          accepted = 1'b1;
+        end else begin
+          llr_valid = 1'b0;
+          repeat (stall) @(negedge clk);
+          stall = 0;
+          llr_valid = !hold_stream;
+          llr_last = last_value[0];
+          while (llr_valid && !llr_ready && !hold_stream) begin
+            @(negedge clk);
+          end
+          if (llr_valid && llr_ready) begin
+            @(negedge clk);
+            accepted = 1'b1;
+            sent_codewords += last_value;
+          end
+        end
       end
-      @(negedge clk);
     end
     llr_valid = 1'b0;
   end
@@ -103,6 +132,8 @@ module scid_ingest_tb;
   int          mode_value;
   int          drop_value;
   int          error_value;
+  int          reset_after;
+  int          started = 0;
   int          cycles;
   int          passed = 0;
   int          failed = 0;
@@ -119,13 +150,13 @@ module scid_ingest_tb;
     end
     case_file = $fopen(case_path, "r");
     repeat (4) @(negedge clk);
-    rst_n = 1'b1;
+    reset_pin = 1'b1;
     @(negedge clk);
 
     forever begin
-      fields = $fscanf(case_file, "%d %d %d %d %d %d\n", case_number, e_value, log2n_value, mode_value, drop_value,
-                       error_value);
-      if (fields != 6) begin
+      fields = $fscanf(case_file, "%d %d %d %d %d %d %d\n", case_number, e_value, log2n_value, mode_value, drop_value,
+                       error_value, reset_after);
+      if (fields != 7) begin
         break;
       end
       for (int word = 0; word < 128; word++) begin
@@ -133,7 +164,7 @@ module scid_ingest_tb;
         staging.u_ram.mem[word] = previous[word];
         expected[word] = previous[word];
       end
-      if (drop_value == 0) begin
+      if (drop_value == 0 && reset_after == 0) begin
         for (int word = 0; word < (1 << log2n_value) / 8; word++) begin
           fields = $fscanf(case_file, "%h\n", expected[word]);
         end
@@ -148,7 +179,35 @@ module scid_ingest_tb;
       words_in_code = drop_value != 0 ? 0 : (1 << log2n_value) / 8;
       @(negedge clk);
       start = 1'b0;
+      started++;
       cycles = 1;
+
+      // Reset in mid-job, then start the next job in the first cycle after
+      if (reset_after != 0) begin
+        repeat (reset_after) @(negedge clk);
+        hold_stream = 1'b1;
+        reset_pin = 1'b0;
+        mismatch = 1'b0;
+        repeat (4) begin
+          @(negedge clk);
+          mismatch = mismatch || llr_ready;
+        end
+        reset_pin = 1'b1;
+        @(negedge clk);
+        @(negedge clk);
+        mismatch = mismatch || busy || done || st_enable;
+        skip_to_last = (sent_codewords < started);
+        hold_stream = 1'b0;
+        if (mismatch) begin
+          failed++;
+          $display("FAIL case %0d: ready, busy or a request during or after reset", case_number);
+        end else begin
+          passed++;
+        end
+        $display("case %0d: E=%0d N=%0d reset after %0d cycles", case_number, e_value, 1 << log2n_value, reset_after);
+        continue;
+      end
+
       while (!done && cycles < 20000) begin
         @(negedge clk);
         cycles++;

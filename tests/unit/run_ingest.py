@@ -25,18 +25,20 @@ def pack_words(llrs):
 
 
 def plan(count, rng):
-    """E, A, beat-count change, drop and stall chance of each case."""
+    """E, A, beat-count change, drop, stall chance and reset time of each case."""
     fixed = [(8192, 64, 0, 0, 0.0), (8192, 2, 0, 0, 0.0), (1024, 64, 0, 0, 0.0), (700, 64, 0, 0, 0.3),
              (1000, 40, 0, 0, 0.3), (201, 64, 0, 0, 0.3), (420, 64, 0, 0, 0.0), (30, 4, 0, 0, 0.3),
              (60, 4, 0, 0, 0.3), (140, 10, 0, 0, 0.3), (100, 40, 0, 0, 0.3), (8192, 64, -3, 0, 0.0),
              (1000, 40, 5, 0, 0.2), (140, 10, -1, 0, 0.2), (700, 64, 2, 0, 0.0), (300, 20, 0, 1, 0.2),
              (1500, 30, -150, 0, 0.1), (333, 64, -20, 0, 0.1), (29, 3, 1, 0, 0.0)]
-    cases = list(fixed)
+    cases = [case + (0,) for case in fixed]
+    cases += [(8192, 64, 0, 0, 0.0, 300), (1000, 40, 0, 0, 0.2, 40), (140, 10, 0, 0, 0.0, 100),
+              (700, 64, 0, 0, 0.0, 5), (300, 20, 0, 1, 0.0, 10), (8192, 64, 0, 0, 0.0, 1000)]
     while len(cases) < count:
         a = rng.randint(2, 64)
         e = rng.choice([rng.randint(a + 24, 8192), rng.randint(a + 24, 1100), rng.randint(a + 24, 160)])
         change = rng.choice([0, 0, 0, 0, -1, 1, rng.randint(-5, 5)])
-        cases.append((e, a, change, 1 if rng.random() < 0.05 else 0, rng.choice([0.0, 0.1, 0.5])))
+        cases.append((e, a, change, 1 if rng.random() < 0.05 else 0, rng.choice([0.0, 0.1, 0.5]), 0))
     return cases
 
 
@@ -51,7 +53,7 @@ def main():
     beat_path = folder / "beats.txt"
     case_path = folder / "cases.txt"
     with open(beat_path, "w") as beat_file, open(case_path, "w") as case_file:
-        for number, (e, a, change, drop, stall_chance) in enumerate(plan(args.count, rng)):
+        for number, (e, a, change, drop, stall_chance, reset_after) in enumerate(plan(args.count, rng)):
             log2n, n, _, mode = scid_model.code_params(e, a)
             count = max(1, (e + 7) // 8 + change)
             saturating = number == 1
@@ -65,8 +67,8 @@ def main():
                 stall = rng.randint(1, 4) if rng.random() < stall_chance else 0
                 beat_file.write(f"{pack_beat(beat):012x} {int(index == count - 1)} {stall}\n")
             llrs, error = scid_model.beats_to_llrs(beats, e)
-            case_file.write(f"{number} {e} {log2n} {mode} {drop} {int(error)}\n")
-            if not drop:
+            case_file.write(f"{number} {e} {log2n} {mode} {drop} {int(error)} {reset_after}\n")
+            if not drop and not reset_after:
                 for word in pack_words(scid_model.rate_recover(llrs, e, a)):
                     case_file.write(f"{word:016x}\n")
     print(f"ingest: wrote {args.count} cases", flush=True)
