@@ -109,10 +109,11 @@ module scid_tb;
   task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL (%0d errors in test=%s)", errors, test_name);
+      $fatal(1, "test=%s failed", test_name);
     end
-    $finish;
   endtask
 
   task automatic report_error(input string message);
@@ -814,6 +815,9 @@ module scid_tb;
           end
           print_figures();
           finish_run();
+
+          // Some simulators run on to the end of the time step after $finish
+          forever step();
         end
 
         OP_DESC: begin
