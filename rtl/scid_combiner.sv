@@ -150,12 +150,19 @@ module scid_combiner
     end
   end
 
+  // Claim the soft-buffer macro for the pass alone
+  // The claim is raised a cycle before the first request, and not during the
+  // scan, so that a window read waits no longer than one pass.
+  logic claim;
+
+  assign claim = ((state == IDLE) && start && (copy || (rv_diff == 2'd0))) || ((state == SCAN) && scan_done && crc_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_busy_macros <= 8'd0;
-    end else if (start) begin
+    end else if (claim) begin
       sb_busy_macros <= 8'd1 << entry[3:1];
-    end else if (done) begin
+    end else if ((state == DRAIN) && pipeline_empty) begin
       sb_busy_macros <= 8'd0;
     end
   end

@@ -79,13 +79,20 @@ module scid_combiner_tb;
 
   always #1 clk = !clk;
 
-  // Check the macro select and the busy macro
+  // Check the macro select and the claim on it
+  int claimed = 0;
+  int longest_claim = 0;
+
   always @(posedge clk) begin
-    if (rst_n && busy && !start && (sb_busy_macros != (8'd1 << entry[3:1]))) begin
-      $fatal(1, "sb_busy_macros %02h while entry %0d is busy", sb_busy_macros, entry);
+    if (rst_n && sb_enable && ((sb_macro != entry[3:1]) || (sb_busy_macros != (8'd1 << entry[3:1])))) begin
+      $fatal(1, "soft-buffer access to macro %0d for entry %0d with claim %02h", sb_macro, entry, sb_busy_macros);
     end
-    if (rst_n && sb_enable && (sb_macro != entry[3:1])) begin
-      $fatal(1, "soft-buffer access to macro %0d for entry %0d", sb_macro, entry);
+    if (rst_n && !busy && (sb_busy_macros != 8'd0)) begin
+      $fatal(1, "soft-buffer claim %02h while idle", sb_busy_macros);
+    end
+    claimed = (sb_busy_macros != 8'd0) ? claimed + 1 : 0;
+    if (claimed > longest_claim) begin
+      longest_claim = claimed;
     end
   end
 
@@ -243,6 +250,11 @@ module scid_combiner_tb;
 
     $display("FIGURE combine_cycles %0d", longest_combine);
     $display("FIGURE copy_cycles %0d", longest_copy);
+    $display("FIGURE claim_cycles %0d", longest_claim);
+    if (longest_claim > 300) begin
+      failed++;
+      $display("FAIL a soft-buffer macro was claimed for %0d cycles", longest_claim);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "combiner unit failed");
