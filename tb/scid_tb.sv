@@ -15,6 +15,7 @@ module scid_tb;
   localparam logic [7:0] OP_AXI_WRITE = 8'h10;
   localparam logic [7:0] OP_AXI_READ = 8'h11;
   localparam logic [7:0] OP_AXI_WAIT = 8'h12;
+  localparam logic [7:0] OP_WINDOW_PROBE = 8'h13;
   localparam logic [7:0] OP_RES_READY = 8'h20;
   localparam logic [7:0] OP_GAPS = 8'h21;
   localparam logic [7:0] OP_AXI_READY = 8'h22;
@@ -33,6 +34,7 @@ module scid_tb;
 
   // A window read may wait for one combine pass of 300 core cycles, plus its own access
   localparam longint WINDOW_WAIT_LIMIT = 160;
+  localparam longint WINDOW_PROBE_CYCLES = 32;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_WINDOW = 12'h800;
@@ -492,13 +494,13 @@ module scid_tb;
         window_new_seen = 1'b0;
       end
       if (data === request.other_data) begin
-        window_new_seen = window_new_seen || (request.other_data !== request.data);
-        if (!request.quiet) begin
+        if (!request.quiet || latency > WINDOW_PROBE_CYCLES / 2) begin
           $display("cycle %0d AXI read %03h = %h ok (after the combine, %0d AXI cycles)",
                    cycle, request.address, data, latency);
         end
+        window_new_seen = window_new_seen || (request.other_data !== request.data);
       end else if (data === request.data && !window_new_seen) begin
-        if (!request.quiet) begin
+        if (!request.quiet || latency > WINDOW_PROBE_CYCLES / 2) begin
           $display("cycle %0d AXI read %03h = %h ok (before the combine, %0d AXI cycles)",
                    cycle, request.address, data, latency);
         end
@@ -865,6 +867,34 @@ module scid_tb;
 
         OP_AXI_WAIT: begin
           wait_axi_idle();
+        end
+
+        // Read one window word until a read waits, as it must under a combine pass
+        OP_WINDOW_PROBE: begin
+          wait_axi_idle();
+          request = read_command(24'd0, b, {c[63:32], 32'd0});
+          request.address = ADDR_WINDOW + {2'b00, a[7:0], 2'b00};
+          request.either = 1'b1;
+          request.group_start = 1'b1;
+          request.quiet = 1'b1;
+          start = cycle;
+          forever begin
+            read_queue.push_back(request);
+            request.group_start = 1'b0;
+            repeat (WINDOW_PROBE_CYCLES) step();
+            if (read_active) begin
+              $display("cycle %0d window read %03h waiting, %0d cycles after the probe began",
+                       cycle, request.address, cycle - start);
+              break;
+            end
+            if (results_seen >= int'(c[31:0])) begin
+              fail_now($sformatf("no window read of %03h waited for the combine pass before result %0d",
+                                 request.address, c[31:0]));
+            end
+          end
+          if (!a[8]) begin
+            wait_axi_idle();
+          end
         end
 
         OP_RES_READY: begin

@@ -27,6 +27,7 @@ OP_WAIT_CODEWORD = 0x06
 OP_AXI_WRITE = 0x10
 OP_AXI_READ = 0x11
 OP_AXI_WAIT = 0x12
+OP_WINDOW_PROBE = 0x13
 OP_RES_READY = 0x20
 OP_GAPS = 0x21
 OP_AXI_READY = 0x22
@@ -254,6 +255,10 @@ class Case:
         """Window read during a combine pass: the buffer before or after the pass."""
         flags = address | 1 << 21 | int(first) << 22
         self.emit(OP_AXI_READ, a=flags, b=before, c=after << 32)
+
+    def window_probe(self, word, before, after, nowait=False):
+        """Read a window word until a read waits on the combine pass of the last codeword."""
+        self.emit(OP_WINDOW_PROBE, a=word | int(nowait) << 8, b=before, c=after << 32 | self.sent)
 
     def write(self, address, value, strobe=0xF, order=0, nowait=False):
         responses = {size: model.write_register(address, value, strobe) for size, model in self.blocks.items()}
@@ -877,8 +882,8 @@ def case_axi(case):
     before = case.window(0)
     case.transmit(blocks[0], 12, 0, e, index=1, resv1=(2, 0), amplitude=3, sigma=6, expect={"count": 2})
     after = case.window(0)
-    case.wait_codeword(case.sent)
-    words = [0, 127, 1, 126, 2, 125, 64, 63, 3, 124, 100, 20]
+    case.window_probe(255, before[255], after[255])
+    words = [0, 255, 1, 254, 2, 253, 128, 127, 3, 252, 100, 20]
     for number, word in enumerate(words):
         case.read_either(window_address(word), before[word], after[word], number == 0)
     case.wait_results()
@@ -888,8 +893,9 @@ def case_axi(case):
     # The other entry of the macro waits too, and keeps its data
     case.note("same macro")
     case.write(block.ADDRESS_SB_ENTRY, 1)
+    entry_one = case.window(1)
     case.transmit(blocks[0], 14, 0, e, index=2, amplitude=3, sigma=6, expect={"count": 3})
-    case.wait_codeword(case.sent)
+    case.window_probe(7, entry_one[7], entry_one[7])
     for word in (0, 255, 7, 128):
         case.read(window_address(word))
 
@@ -1007,10 +1013,7 @@ def case_axi_reset(case):
     before = case.window(0)
     case.transmit(tb, 12, 0, e, index=1, resv1=(2, 0), amplitude=3, sigma=6, expect={"count": 2, "rv": 2})
     after = case.window(0)
-    case.wait_codeword(case.sent)
-    case.wait_cycles(6)
-    case.read(window_address(5), nowait=True, mask=0)
-    case.wait_cycles(12)
+    case.window_probe(5, before[5], after[5], nowait=True)
 
     def first_read():
         case.read_either(window_address(200), before[200], after[200], True)
