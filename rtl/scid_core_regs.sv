@@ -104,6 +104,27 @@ module scid_core_regs (
     end
   end
 
+  // Register the result events
+  // The result handshake arrives late from its port, so the counters add a cycle later.
+  logic result_counted;
+  logic result_failed;
+  logic result_length_counted;
+  logic result_descriptor_counted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_counted <= 1'b0;
+      result_failed <= 1'b0;
+      result_length_counted <= 1'b0;
+      result_descriptor_counted <= 1'b0;
+    end else begin
+      result_counted <= result_taken;
+      result_failed <= result_taken && !result_pass;
+      result_length_counted <= result_taken && result_length_error;
+      result_descriptor_counted <= result_taken && result_descriptor_error;
+    end
+  end
+
   // Event counters, wrapping
   logic [31:0] decoded;
   logic [31:0] crc_failures;
@@ -112,35 +133,47 @@ module scid_core_regs (
   logic [15:0] length_errors;
   logic [15:0] descriptor_errors;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decoded <= 32'd0;
-      crc_failures <= 32'd0;
-      restarts <= 32'd0;
-      evictions <= 32'd0;
-      length_errors <= 16'd0;
-      descriptor_errors <= 16'd0;
-    end else begin
-      if (result_taken) begin
-        decoded <= decoded + 32'd1;
-      end
-      if (result_taken && !result_pass) begin
-        crc_failures <= crc_failures + 32'd1;
-      end
-      if (result_taken && result_length_error) begin
-        length_errors <= length_errors + 16'd1;
-      end
-      if (result_taken && result_descriptor_error) begin
-        descriptor_errors <= descriptor_errors + 16'd1;
-      end
-      if (restart_event) begin
-        restarts <= restarts + 32'd1;
-      end
-      if (eviction_event) begin
-        evictions <= evictions + 32'd1;
-      end
-    end
-  end
+  scid_event_counter #(.WIDTH(32)) u_decoded (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(result_counted),
+    .count      (decoded)
+  );
+
+  scid_event_counter #(.WIDTH(32)) u_crc_failures (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(result_failed),
+    .count      (crc_failures)
+  );
+
+  scid_event_counter #(.WIDTH(32)) u_restarts (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(restart_event),
+    .count      (restarts)
+  );
+
+  scid_event_counter #(.WIDTH(32)) u_evictions (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(eviction_event),
+    .count      (evictions)
+  );
+
+  scid_event_counter #(.WIDTH(16)) u_length_errors (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(result_length_counted),
+    .count      (length_errors)
+  );
+
+  scid_event_counter #(.WIDTH(16)) u_descriptor_errors (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count_event(result_descriptor_counted),
+    .count      (descriptor_errors)
+  );
 
   // Select the register read
   logic [31:0] register_data;

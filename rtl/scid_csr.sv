@@ -237,7 +237,9 @@ module scid_csr #(
   end
 
   always_ff @(posedge clk) begin
-    if (write_start && !write_to_core) begin
+    if (!rst_n) begin
+      axil_bresp <= RESPONSE_OKAY;
+    end else if (write_start && !write_to_core) begin
       axil_bresp <= write_local ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end else if (state == STATE_CORE) begin
       axil_bresp <= answer_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
@@ -260,7 +262,10 @@ module scid_csr #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_start && !read_to_core) begin
+    if (!rst_n) begin
+      axil_rdata <= 32'd0;
+      axil_rresp <= RESPONSE_OKAY;
+    end else if (read_start && !read_to_core) begin
       if (read_address == ADDRESS_ID) begin
         axil_rdata <= IDENTIFIER;
         axil_rresp <= RESPONSE_OKAY;

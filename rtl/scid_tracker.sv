@@ -147,9 +147,13 @@ module scid_tracker (
   logic second_reserved;
   logic any_reserved;
 
-  assign first_reserved = (first_offset != 5'd0);
-  assign second_reserved = (second_offset != 5'd0);
-  assign any_reserved = first_reserved | second_reserved;
+  always_ff @(posedge clk) begin
+    if (state == STATE_SIZE) begin
+      first_reserved <= (first_offset != 5'd0);
+      second_reserved <= (second_offset != 5'd0);
+      any_reserved <= (first_offset != 5'd0) || (second_offset != 5'd0);
+    end
+  end
 
   // Code parameters, one step per state
   logic [7:0]  k;
@@ -600,79 +604,100 @@ module scid_tracker (
 
   // Slot tick prescaler, where 0 counts as 1
   // Count up and compare, so that a shorter slot written mid-count takes effect at once.
+  logic [19:0] slot_last;
   logic [19:0] slot_count;
-  logic [19:0] slot_count_next;
   logic        tick;
 
-  assign slot_count_next = slot_count + 20'd1;
+  always_ff @(posedge clk) begin
+    if (slot_length == 20'd0) begin
+      slot_last <= 20'd0;
+    end else begin
+      slot_last <= slot_length - 20'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_count <= 20'd0;
       tick <= 1'b0;
-    end else if (slot_count_next >= slot_length) begin
+    end else if (slot_count >= slot_last) begin
       slot_count <= 20'd0;
       tick <= 1'b1;
     end else begin
-      slot_count <= slot_count_next;
+      slot_count <= slot_count + 20'd1;
       tick <= 1'b0;
     end
   end
 
   // Ticks wait while a decision reads the table, and are applied one a cycle afterwards
+  // The apply flag is registered, so a tick may land in the first cycles of a decision, before the scan.
   logic       table_frozen;
   logic [5:0] ticks_pending;
   logic       apply_tick;
 
   assign table_frozen = (state != STATE_IDLE) && (state != STATE_HOLD);
-  assign apply_tick = !table_frozen && (tick || (ticks_pending != 6'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ticks_pending <= 6'd0;
-    end else if (table_frozen) begin
-      if (tick && (ticks_pending != 6'h3F)) begin
-        ticks_pending <= ticks_pending + 6'd1;
+      apply_tick <= 1'b0;
+    end else begin
+      apply_tick <= !table_frozen && (tick || (ticks_pending != 6'd0));
+      if (table_frozen) begin
+        if (tick && (ticks_pending != 6'h3F)) begin
+          ticks_pending <= ticks_pending + 6'd1;
+        end
+      end else if (!tick && (ticks_pending != 6'd0)) begin
+        ticks_pending <= ticks_pending - 6'd1;
       end
-    end else if (!tick && (ticks_pending != 6'd0)) begin
-      ticks_pending <= ticks_pending - 6'd1;
     end
   end
 
   // The job's own entry keeps its timer until commit or discard
-  logic protect;
+  logic [ENTRIES-1:0] protect;
 
-  assign protect = (state == STATE_HOLD) && job_use_entry;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      protect <= '0;
+    end else if ((state == STATE_OFFER) && job_use_entry) begin
+      protect <= ENTRIES'(1) << job_entry;
+    end else if ((state != STATE_HOLD) || commit || discard) begin
+      protect <= '0;
+    end
+  end
 
-  // Commit the entry update
+  // Pack the reservations, first one first, ahead of the commit
   logic       write_entry;
+  logic       new_open;
   logic       new_first_valid;
   logic [9:0] new_first_slot;
   logic [4:0] new_first_subchannel;
+  logic [1:0] new_first_index;
   logic       new_second_valid;
   logic [9:0] new_second_slot;
   logic [4:0] new_second_subchannel;
-  logic [1:0] next_index;
-  logic [1:0] after_next_index;
-  logic [4:0] last_offset;
+  logic [1:0] new_second_index;
+  logic [5:0] new_timer;
 
   assign write_entry = (state == STATE_HOLD) && commit && job_use_entry;
-  assign next_index = (job_index == 2'd3) ? 2'd3 : job_index + 2'd1;
-  assign after_next_index = (next_index == 2'd3) ? 2'd3 : next_index + 2'd1;
-  assign last_offset = (first_offset > second_offset) ? first_offset : second_offset;
 
-  // Pack the reservations, first one first
-  always_comb begin
-    new_first_valid = any_reserved;
-    new_second_valid = first_reserved && second_reserved;
-    new_second_slot = second_slot;
-    new_second_subchannel = second_subchannel;
-    if (first_reserved) begin
-      new_first_slot = first_slot;
-      new_first_subchannel = first_subchannel;
-    end else begin
-      new_first_slot = second_slot;
-      new_first_subchannel = second_subchannel;
+  always_ff @(posedge clk) begin
+    if (state == STATE_OFFER) begin
+      new_open <= any_reserved;
+      new_first_valid <= any_reserved;
+      new_second_valid <= first_reserved && second_reserved;
+      new_second_slot <= second_slot;
+      new_second_subchannel <= second_subchannel;
+      if (first_reserved) begin
+        new_first_slot <= first_slot;
+        new_first_subchannel <= first_subchannel;
+      end else begin
+        new_first_slot <= second_slot;
+        new_first_subchannel <= second_subchannel;
+      end
+      new_first_index <= (job_index == 2'd3) ? 2'd3 : job_index + 2'd1;
+      new_second_index <= (job_index[1] == 1'b1) ? 2'd3 : job_index + 2'd2;
+      new_timer <= ((first_offset > second_offset) ? {1'b0, first_offset} : {1'b0, second_offset}) + 6'd32;
     end
   end
 
@@ -686,46 +711,44 @@ module scid_tracker (
     end
   end
 
-  for (genvar slot_entry = 0; slot_entry < ENTRIES; slot_entry++) begin : g_entry
+  for (genvar number = 0; number < ENTRIES; number++) begin : g_entry
     logic selected;
-    logic [5:0] timer_next;
 
-    assign selected = write_entry && (job_entry == 4'(slot_entry));
-    assign timer_next = entry_timer[slot_entry] - 6'd1;
+    assign selected = write_entry && (job_entry == 4'(number));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_open[slot_entry] <= 1'b0;
+        entry_open[number] <= 1'b0;
       end else if (selected) begin
-        entry_open[slot_entry] <= any_reserved;
-      end else if (apply_tick && entry_open[slot_entry] && !(protect && (job_entry == 4'(slot_entry))) && (timer_next == 6'd0)) begin
-        entry_open[slot_entry] <= 1'b0;
+        entry_open[number] <= new_open;
+      end else if (apply_tick && entry_open[number] && !protect[number] && (entry_timer[number] == 6'd1)) begin
+        entry_open[number] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (selected) begin
-        entry_timer[slot_entry] <= {1'b0, last_offset} + 6'd32;
-      end else if (apply_tick && entry_open[slot_entry] && !(protect && (job_entry == 4'(slot_entry)))) begin
-        entry_timer[slot_entry] <= timer_next;
+        entry_timer[number] <= new_timer;
+      end else if (apply_tick && entry_open[number] && !protect[number]) begin
+        entry_timer[number] <= entry_timer[number] - 6'd1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (selected) begin
-        entry_first_valid[slot_entry] <= new_first_valid;
-        entry_first_slot[slot_entry] <= new_first_slot;
-        entry_first_subchannel[slot_entry] <= new_first_subchannel;
-        entry_first_index[slot_entry] <= next_index;
-        entry_second_valid[slot_entry] <= new_second_valid;
-        entry_second_slot[slot_entry] <= new_second_slot;
-        entry_second_subchannel[slot_entry] <= new_second_subchannel;
-        entry_second_index[slot_entry] <= after_next_index;
-        entry_rv[slot_entry] <= job_rv;
-        entry_log2n[slot_entry] <= job_log2n;
-        entry_a[slot_entry] <= job_a;
-        entry_e[slot_entry] <= job_e;
-        entry_count[slot_entry] <= job_count;
+        entry_first_valid[number] <= new_first_valid;
+        entry_first_slot[number] <= new_first_slot;
+        entry_first_subchannel[number] <= new_first_subchannel;
+        entry_first_index[number] <= new_first_index;
+        entry_second_valid[number] <= new_second_valid;
+        entry_second_slot[number] <= new_second_slot;
+        entry_second_subchannel[number] <= new_second_subchannel;
+        entry_second_index[number] <= new_second_index;
+        entry_rv[number] <= job_rv;
+        entry_log2n[number] <= job_log2n;
+        entry_a[number] <= job_a;
+        entry_e[number] <= job_e;
+        entry_count[number] <= job_count;
       end
     end
   end
