@@ -219,13 +219,15 @@ class Case:
         return statuses[self.list_sizes[-1]]
 
     def transmit(self, tb, slot, subchannel, e, index=0, initial=False, resv1=(0, 0), resv2=(0, 0),
-                 amplitude=6.0, sigma=6.0, llrs=None, early=0, late=0, gap=0, expect=None, rv=None):
+                 amplitude=6.0, sigma=6.0, llrs=None, early=0, late=0, gap=0, expect=None, rv=None,
+                 reserved=False):
         """Send one transmission of a transport block, with the RV of its index."""
         if rv is None:
             rv = self.model.rv_of_index(index)
         if llrs is None:
             llrs = self.channel(code.sci2_encode(tb.bits(rv), e, tb.a), amplitude, sigma)
         word = descriptor(slot, subchannel, e, tb.a, tb.rv_pos, initial, resv1, resv2).to_int()
+        word |= int(reserved) << 63
         return self.send(word, self.make_beats(llrs, early, late), gap, expect)
 
     # Registers
@@ -285,7 +287,7 @@ class Case:
                 raise ScenarioError(f"{self.name}: entries differ between {count} and {count + delta} ticks")
         self.wait_results()
         self.write(block.ADDRESS_SLOT_LEN, slot_length)
-        self.wait_cycles(count * slot_length)
+        self.wait_cycles(count * max(slot_length, 1))
         self.write(block.ADDRESS_SLOT_LEN, SLOT_LEN_MAX)
         self.tick(count)
 
@@ -502,10 +504,18 @@ def case_combine(case):
     case.wait_results()
     case.write(block.ADDRESS_CTRL, 0)
     case.transmit(tb, 152, 16, e, index=1, resv1=(2, 16), expect={"count": 1, "entry_valid": 0})
+    case.transmit(TransportBlock(case, a), 153, 18, e, index=0, initial=True, resv1=(4, 18),
+                  expect={"count": 1, "entry_valid": 0})
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
     case.write(block.ADDRESS_CTRL, 1)
     case.transmit(tb, 154, 16, e, index=2, expect={"count": 2, "index": 2})
+
+    # Only the second reservation field is set
+    case.note("resv2 only")
+    tb = TransportBlock(case, a)
+    case.transmit(tb, 160, 17, e, index=0, initial=True, resv2=(3, 19), expect={"entry_valid": 1})
+    case.transmit(tb, 163, 19, e, index=1, expect={"count": 2, "index": 1})
 
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
@@ -535,7 +545,8 @@ def case_rates(case):
             raise ScenarioError(f"rates: E {e} A {a} does not give N {n}")
         case.note(f"E{e} {names[mode]}")
         tb = TransportBlock(case, a)
-        case.transmit(tb, number, number % 32, e, amplitude=3, sigma=6, expect={"count": 1})
+        case.transmit(tb, number, number % 32, e, amplitude=3, sigma=6, expect={"count": 1},
+                      reserved=number % 2 == 1)
     case.wait_results()
     case.read(block.ADDRESS_DECODED)
     case.read(block.ADDRESS_CRC_FAIL)
@@ -724,7 +735,7 @@ def case_tracker(case):
     # Entry left open past the slot wrap is not matched (R8)
     case.note("R8 wrap")
     wrapped = tb()
-    case.transmit(wrapped, 1020, 11, e, index=0, initial=True, resv1=(10, 11), expect={"entry_valid": 1})
+    case.transmit(wrapped, 1023, 31, e, index=0, initial=True, resv1=(7, 11), expect={"entry_valid": 1})
     case.transmit(wrapped, 6, 11, e, index=1, resv1=(10, 11), expect={"count": 2})
     stale = tb()
     case.transmit(stale, 1018, 12, e, index=0, initial=True, resv1=(12, 12), expect={"entry_valid": 1})
@@ -743,6 +754,22 @@ def case_tracker(case):
         openers.append(opener)
     case.transmit(tb(), 900, 30, e, index=0, initial=True, resv1=(5, 30), expect={"entry_valid": 0})
     case.transmit(openers[3], 900, 3, e, index=1, expect={"entry": 3, "count": 2})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+    # A slot length of 0 ticks every cycle
+    case.note("slot len 0")
+    case.idle_ticks(400, slot_length=0, spread=0)
+    case.read(block.ADDRESS_STATUS)
+
+    # Equal distances evict the lowest entry
+    case.note("R5 tie")
+    for number in range(16):
+        offset = 19 if number in (6, 11) else number + 1
+        case.transmit(tb(), 780, number, e, index=0, initial=True, resv1=(offset, number),
+                      expect={"entry": number})
+    case.transmit(tb(), 800, 20, e, index=0, initial=True, resv1=(5, 20), expect={"entry": 6})
+    case.transmit(tb(), 800, 21, e, index=0, initial=True, resv1=(5, 21), expect={"entry": 11})
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
     case.read_counters()
@@ -832,6 +859,8 @@ def case_axi(case):
     case.read(block.ADDRESS_CTRL | 0x1)
     case.write(block.ADDRESS_SB_ENTRY, 0xFFFFFFF7)
     case.read(block.ADDRESS_SB_ENTRY)
+    case.write(block.ADDRESS_RV_SEQ, 0xFFFFFFFF, strobe=0x0)
+    case.read(block.ADDRESS_RV_SEQ)
     case.write(block.ADDRESS_RV_SEQ, block.RV_SEQ_RESET)
 
     # Error responses, with no effect
@@ -1032,6 +1061,8 @@ def case_axi_reset(case):
     case.note("after reset")
     case.transmit(tb, 14, 0, e, index=2, amplitude=3, sigma=6, expect={"count": 3, "rv": 1})
     case.transmit(other, 13, 1, e, index=1, amplitude=3, sigma=6, expect={"count": 2, "rv": 2})
+    case.transmit(TransportBlock(case, 20), 15, 9, 300, amplitude=3, sigma=6,
+                  expect={"count": 1, "entry_valid": 0, "index": 0, "rv": 3})
 
     # AXI reset in mid-traffic with a write offered at its edge (R6)
     case.wait_codeword(case.sent - 1)
