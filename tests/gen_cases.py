@@ -1092,14 +1092,19 @@ def case_metric(case):
     case.res_ready(ALWAYS)
     a = 64
     e = 8192
-    for number, (amplitude, sigma) in enumerate(((0.5, 20), (0, 31), (1, 16), (2, 14))):
-        case.note(f"snr {number}")
+
+    # Full-scale LLRs whose signs agree with the codeword by the given chance. At
+    # one half, the best path pays more than 4,095 between two information bits.
+    for number, chance in enumerate((0.5, 0.5, 0.5, 0.55, 0.55, 0.6, 0.65)):
+        case.note(f"agree {chance}")
         tb = TransportBlock(case, a)
-        case.transmit(tb, number, number, e, amplitude=amplitude, sigma=sigma)
-    tb = TransportBlock(case, a)
-    case.note("saturated")
-    case.transmit(tb, 10, 5, e, llrs=[int(value) for value in case.random.choice([-32, 31], e)])
-    case.transmit(tb, 11, 5, e, llrs=[31 if bit == 0 else -32 for bit in code.sci2_encode(tb.bits(0), e, a)])
+        bits = code.sci2_encode(tb.bits(0), e, a)
+        agree = case.random.random(e) < chance
+        llrs = [31 if (bit == 0) == same else -32 for bit, same in zip(bits, agree)]
+        case.transmit(tb, number, number, e, llrs=llrs)
+
+    case.note("noise")
+    case.transmit(TransportBlock(case, a), 20, 20, e, amplitude=0, sigma=31)
     case.wait_results()
     case.read(block.ADDRESS_CRC_FAIL)
     case.end()
