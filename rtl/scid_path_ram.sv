@@ -7,48 +7,35 @@ module scid_path_ram (
   input  logic              enable,
   input  logic              write,
   input  logic [5:0]        address,
-  input  logic [255:0]       write_data,
-  output logic [255:0]       read_data
+  input  logic [255:0]      write_data,
+  output logic [255:0]      read_data
 );
 
-  logic              enable_q;
-  logic              write_q;
-  logic [5:0]        address_q;
-  logic [255:0]       write_data_q;
-  logic              read_pending_q;
-  logic [255:0]       ram_data;
+  logic              read_pending;
+  logic [255:0]      ram_data;
 
-  // Register the request
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      write_q <= 1'b0;
-      read_pending_q <= 1'b0;
-    end else begin
-      enable_q <= enable;
-      write_q <= write;
-      read_pending_q <= enable_q & ~write_q & ~scan_en;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    address_q <= address;
-    write_data_q <= write_data;
-  end
-
-  // Chip enable stays low in scan shift
+  // The request comes from flip-flops of the decoder, so it goes to the
+  // macro unregistered; the chip enable stays low in scan shift
   fakeram7_64x256 u_ram (
     .clk    (clk),
-    .ce_in  (enable_q & ~scan_en),
-    .we_in  (write_q),
-    .addr_in(address_q),
-    .wd_in  (write_data_q),
+    .ce_in  (enable & ~scan_en),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
     .rd_out (ram_data)
   );
 
-  // Register the read data
   always_ff @(posedge clk) begin
-    if (read_pending_q) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= enable & ~write & ~scan_en;
+    end
+  end
+
+  // Register the read data before any logic
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
       read_data <= ram_data;
     end
   end

@@ -27,10 +27,14 @@ module scid_scl_control #(
   output logic          macro_write,
   output logic [5:0]    macro_address,
 
-  // Operand loads
+  // Operand loads through the crossbar
   output logic          load_a,
   output logic          load_b,
   output logic [3:0]    staging_load,
+  output logic [3:0]    read_stage,
+  output logic          read_macro,
+  output logic          read_ps,
+  output logic [1:0]    path_read_stage,
 
   // Left partial sums
   output logic          b_strobe,
@@ -48,7 +52,11 @@ module scid_scl_control #(
   output logic [1:0]    compute_half,
   output logic          compute_bypass,
   output logic [3:0]    store_stage,
-  output logic [1:0]    path_read_stage,
+  output logic          compute_spec,
+  output logic          spec_capture,
+  output logic          own_strobe,
+  output logic [3:0]    own_stage,
+  output logic          partial_clear,
 
   // Penalty and selection
   output logic          penalty_sum,
@@ -62,14 +70,7 @@ module scid_scl_control #(
   output logic          apply,
   output logic [15:0]   leaf_mask,
   output logic          job_start,
-  output logic          partial_clear,
   output logic [3:0]    active_paths,
-
-  // Crossbar
-  output logic          own_strobe,
-  output logic [3:0]    own_stage,
-  output logic [3:0]    read_stage,
-  output logic          read_macro,
 
   // Output unit
   output logic [5:0]    info_index,
@@ -80,20 +81,36 @@ module scid_scl_control #(
   input  logic          finish_busy
 );
 
-  localparam logic [1:0] CLASS_ROOT = 2'd0;
-  localparam logic [1:0] CLASS_MACRO = 2'd1;
-  localparam logic [1:0] CLASS_SMALL = 2'd2;
+  // Step classes
+  localparam logic [2:0] CLASS_ROOT = 3'd0;
+  localparam logic [2:0] CLASS_MACRO = 3'd1;
+  localparam logic [2:0] CLASS_XBAR = 3'd2;
+  localparam logic [2:0] CLASS_BYPASS = 3'd3;
+  localparam logic [2:0] CLASS_SPEC = 3'd4;
   localparam int PIPE_DEPTH = 8;
-  localparam int POST_DEPTH = 5;
 
-  typedef enum logic [3:0] {
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] step_class;
+    logic       g;
+    logic [3:0] stage;
+    logic [4:0] chunk;
+    logic       last;
+    logic       dest_macro;
+    logic       short_op;
+    logic       penalty;
+    logic       leaf;
+    logic       base;
+    logic [3:0] level_low;
+    logic [3:0] offset;
+  } step_t;
+
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
-    NODE,
-    LEFT,
-    RIGHT,
-    RUN,
-    UP,
+    ROOT,
+    WALK,
+    DRAIN,
     FINISH,
     WAIT_OUTPUT
   } state_t;
@@ -121,22 +138,20 @@ module scid_scl_control #(
   end
 
   // Rate-0 flags of every node, level l holds the nodes of 2^l leaves
-  logic [1:0]  child_pair [10];
-  logic [3:0]  stage;
-  logic [9:0]  position;
-  logic        load_tree;
-  logic        frozen_clk;
+  logic [1023:0] level0;
+  logic [1:0]    child_pair [10];
+  logic          frozen_clk;
+  logic [3:0]    lookup_level;
+  logic [9:0]    lookup_position;
+  logic [1:0]    lookup_pair;
 
   scid_clock_gate #(.DRIVE(5)) u_gate_frozen (.clk(clk), .enable(transfer), .scan_en(scan_en), .gated_clk(frozen_clk));
-
-  logic [1023:0] level0;
 
   always_ff @(posedge frozen_clk) begin
     level0 <= job_frozen;
   end
 
-  assign child_pair[0] = level0[2 * position[9:1] +: 2];
-  assign load_tree = state == LOAD;
+  assign child_pair[0] = level0[2 * lookup_position[9:1] +: 2];
 
   for (genvar level = 1; level < 10; level++) begin : g_tree
     localparam int WIDTH = 1024 >> level;
@@ -153,7 +168,7 @@ module scid_scl_control #(
 
     scid_clock_gate #(.DRIVE(WIDTH > 128 ? 5 : WIDTH > 64 ? 4 : WIDTH > 32 ? 3 : WIDTH > 10 ? 2 : 1)) u_gate (
       .clk(clk),
-      .enable(load_tree),
+      .enable(state == LOAD),
       .scan_en(scan_en),
       .gated_clk(level_clk)
     );
@@ -162,356 +177,547 @@ module scid_scl_control #(
       flags <= next_flags;
     end
 
-    assign child_pair[level] = flags[2 * (position >> (level + 1)) +: 2];
+    assign child_pair[level] = flags[2 * (lookup_position >> (level + 1)) +: 2];
   end
 
-  // Tree walk
+  assign lookup_pair = child_pair[lookup_level];
+
+  // Tree walk, one operation a cycle
+  logic       walk_left;
+  logic [3:0] walk_stage;
+  logic [9:0] walk_position;
+  logic       walk_started;
   logic [3:0] valid_low;
-  logic       started;
+  logic [1:0] zero_stack [11];
+  logic       walk_done;
   logic       left_zero;
   logic       right_zero;
-  logic       right_side;
-  logic [3:0] active;
-  logic [6:0] info_count;
   logic [3:0] child_stage;
-  logic       op_start;
-  logic       op_done;
-  logic [9:0] half_span;
+  logic [9:0] right_position;
+  logic       op_valid;
+  logic       op_free;
+  logic       emit;
+  logic       skip_left;
+  logic       descend;
+  logic [3:0] up_level;
+  logic       up_found;
 
-  assign child_stage = stage - 4'd1;
-  assign half_span = 10'd1 << child_stage;
-  assign active_paths = active;
-  assign info_index = info_count[5:0];
-  assign info_payload = info_count < payload_bits;
+  assign left_zero = zero_stack[walk_stage][0];
+  assign right_zero = zero_stack[walk_stage][1];
+  assign child_stage = walk_stage - 4'd1;
+  assign right_position = walk_position | (10'd1 << child_stage);
+  assign skip_left = walk_left && left_zero && !walk_started;
+  assign emit = state == WALK && !walk_done && op_free && !skip_left;
+  assign descend = walk_left ? !left_zero && walk_stage != 4'd1 : !right_zero && walk_stage != 4'd1;
 
-  // Operation registers
-  logic [1:0]  op_class;
-  logic        op_g;
-  logic [3:0]  op_stage;
-  logic [4:0]  op_last_chunk;
-  logic        op_dest_macro;
-  logic [3:0]  op_store;
-  logic        op_penalty;
-  logic        op_leaf;
-  logic        op_bypass;
-  logic        op_base;
-  logic [3:0]  op_level_low;
-  logic [3:0]  op_offset;
-  logic [15:0] op_lanes;
-  logic [3:0]  op_leaf_local;
-
-  // Start an f step on the left child or a g step on the right child
-  task automatic set_operation(input logic is_g, input logic zero_child);
-    op_g <= is_g;
-    op_stage <= stage;
-    op_class <= (stage == log2n) ? CLASS_ROOT : (stage >= 4'd5) ? CLASS_MACRO : CLASS_SMALL;
-    op_last_chunk <= (stage >= 4'd5) ? 5'((1 << (stage - 4'd5)) - 1) : 5'd0;
-    op_dest_macro <= stage >= 4'd6;
-    op_store <= (stage >= 4'd2 && stage <= 4'd5) ? 4'(1 << (stage - 4'd2)) : 4'd0;
-    op_penalty <= zero_child;
-    op_leaf <= (stage == 4'd1) && !zero_child;
-    op_bypass <= !is_g && (stage <= 4'd4) && (stage != log2n);
-    op_base <= valid_low < 4'd4;
-    op_level_low <= (valid_low < 4'd4) ? 4'd4 : valid_low;
-    op_offset <= position[3:0];
-    op_lanes <= (stage >= 4'd5) ? 16'hFFFF : 16'((1 << (1 << (stage - 4'd1))) - 1);
-    op_leaf_local <= position[3:0] + 4'(is_g);
-  endtask
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      stage <= 4'd0;
-      position <= 10'd0;
-      valid_low <= 4'd0;
-      started <= 1'b0;
-      right_side <= 1'b0;
-      active <= 4'd1;
-      info_count <= 7'd0;
-    end else begin
-      if (apply) begin
-        active <= ({active, 1'b0} > 5'(LIST_SIZE)) ? 4'(LIST_SIZE) : {active[2:0], 1'b0};
-        info_count <= info_count + 7'd1;
-        started <= 1'b1;
+  // The first ancestor that is a left child, whose parent then takes its right step
+  always_comb begin
+    up_found = 1'b0;
+    up_level = 4'd0;
+    for (int level = 9; level >= 0; level--) begin
+      if (4'(level) >= walk_stage && 4'(level) < log2n && !walk_position[level]) begin
+        up_found = 1'b1;
+        up_level = 4'(level);
       end
-      case (state)
-        IDLE: begin
-          if (transfer) begin
-            state <= job_skip ? FINISH : LOAD;
-          end
-        end
-        LOAD: begin
-          stage <= log2n;
-          position <= 10'd0;
-          valid_low <= 4'd0;
-          started <= 1'b0;
-          active <= 4'd1;
-          info_count <= 7'd0;
-          state <= NODE;
-        end
-        NODE: begin
-          state <= LEFT;
-        end
-        LEFT: begin
-          right_side <= 1'b0;
-          if (left_zero && !started) begin
-            valid_low <= child_stage;
-            state <= RIGHT;
-          end else begin
-            set_operation(1'b0, left_zero);
-            state <= RUN;
-          end
-        end
-        RIGHT: begin
-          right_side <= 1'b1;
-          set_operation(1'b1, right_zero);
-          state <= RUN;
-        end
-        RUN: begin
-          if (op_done) begin
-            if ((right_side ? right_zero : left_zero) || stage == 4'd1) begin
-              valid_low <= (right_side ? right_zero : left_zero) ? child_stage : 4'd0;
-              state <= right_side ? UP : RIGHT;
-            end else begin
-              stage <= child_stage;
-              if (right_side) begin
-                position <= position + half_span;
-              end
-              state <= NODE;
-            end
-          end
-        end
-        UP: begin
-          if (stage == log2n) begin
-            state <= FINISH;
-          end else begin
-            stage <= stage + 4'd1;
-            if (position[stage]) begin
-              position[stage] <= 1'b0;
-            end else begin
-              state <= RIGHT;
-            end
-          end
-        end
-        FINISH: begin
-          state <= WAIT_OUTPUT;
-        end
-        WAIT_OUTPUT: begin
-          if (!finish_busy) begin
-            state <= IDLE;
-          end
-        end
-        default: state <= IDLE;
-      endcase
     end
   end
 
-  // Keep the child flags of every open node, since UP returns to the parent
-  logic [1:0] zero_stack [11];
+  // Look up the children of the node entered next
+  always_comb begin
+    if (state == LOAD || state == ROOT) begin
+      lookup_level = log2n - 4'd1;
+      lookup_position = 10'd0;
+    end else begin
+      lookup_level = walk_stage - 4'd2;
+      lookup_position = walk_left ? walk_position : right_position;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (state == NODE) begin
-      zero_stack[stage] <= child_pair[child_stage];
+    if (state == ROOT) begin
+      zero_stack[log2n] <= lookup_pair;
+    end else if (emit && descend) begin
+      zero_stack[child_stage] <= lookup_pair;
     end
   end
-
-  assign left_zero = zero_stack[stage][0];
-  assign right_zero = zero_stack[stage][1];
-
-  assign job_start = state == LOAD;
-  assign finish = state == FINISH;
-  assign finish_skip = skip;
-  assign finish_status = status;
-  assign op_start = (state == LEFT && !(left_zero && !started)) || state == RIGHT;
-  assign own_strobe = op_start && stage >= 4'd2;
-  assign own_stage = child_stage;
-
-  // Step issue
-  logic [4:0] next_chunk;
-  logic       issuing;
-  logic [1:0] issue_timer;
-  logic       issue;
-  logic       pipe_valid [PIPE_DEPTH];
-  logic       pipe_last [PIPE_DEPTH];
-  logic [4:0] pipe_chunk [PIPE_DEPTH];
-  logic       post_valid [POST_DEPTH];
-  logic       pipe_busy;
-
-  assign issue = issuing && issue_timer == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issuing <= 1'b0;
-      issue_timer <= 2'd0;
+      walk_left <= 1'b1;
+      walk_stage <= 4'd0;
+      walk_position <= 10'd0;
+      walk_started <= 1'b0;
+      valid_low <= 4'd0;
+      walk_done <= 1'b1;
+    end else if (state == ROOT) begin
+      walk_left <= 1'b1;
+      walk_stage <= log2n;
+      walk_position <= 10'd0;
+      walk_started <= 1'b0;
+      valid_low <= 4'd0;
+      walk_done <= 1'b0;
+    end else if (state == WALK && skip_left) begin
+      valid_low <= child_stage;
+      walk_left <= 1'b0;
+    end else if (emit) begin
+      if (descend) begin
+        walk_stage <= child_stage;
+        walk_left <= 1'b1;
+        if (!walk_left) begin
+          walk_position <= right_position;
+        end
+      end else begin
+        if ((walk_left ? left_zero : right_zero)) begin
+          valid_low <= child_stage;
+        end else begin
+          valid_low <= 4'd0;
+          walk_started <= 1'b1;
+        end
+        if (walk_left) begin
+          walk_left <= 1'b0;
+        end else if (up_found) begin
+          walk_stage <= up_level + 4'd1;
+          walk_position <= walk_position & ~((10'd1 << up_level) - 10'd1);
+        end else begin
+          walk_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Operation handed from the walk to the step issue
+  logic [2:0] op_class;
+  logic       op_g;
+  logic [3:0] op_stage;
+  logic [4:0] op_last_chunk;
+  logic       op_dest_macro;
+  logic       op_short;
+  logic       op_penalty;
+  logic       op_leaf;
+  logic       op_base;
+  logic [3:0] op_level_low;
+  logic [3:0] op_offset;
+  logic [4:0] next_chunk;
+  logic       issue;
+  logic       zero_child;
+
+  assign zero_child = walk_left ? left_zero : right_zero;
+  assign op_free = !op_valid || (issue && next_chunk == op_last_chunk);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
       next_chunk <= 5'd0;
-    end else if (op_start) begin
-      issuing <= 1'b1;
-      issue_timer <= 2'd0;
+    end else if (emit) begin
+      op_valid <= 1'b1;
       next_chunk <= 5'd0;
+      op_g <= !walk_left;
+      op_stage <= walk_stage;
+      if (walk_stage == log2n) begin
+        op_class <= CLASS_ROOT;
+      end else if (walk_stage >= 4'd5) begin
+        op_class <= CLASS_MACRO;
+      end else if (walk_left) begin
+        op_class <= CLASS_BYPASS;
+      end else if (walk_stage == 4'd1 && !right_zero && !left_zero) begin
+        op_class <= CLASS_SPEC;
+      end else begin
+        op_class <= CLASS_XBAR;
+      end
+      op_last_chunk <= (walk_stage >= 4'd5) ? 5'((1 << (walk_stage - 4'd5)) - 1) : 5'd0;
+      op_dest_macro <= walk_stage >= 4'd6 && !zero_child;
+      op_short <= (walk_stage == log2n) ? walk_stage < 4'd8 : walk_stage < 4'd7;
+      op_penalty <= zero_child;
+      op_leaf <= walk_stage == 4'd1 && !zero_child;
+      op_base <= valid_low < 4'd4;
+      op_level_low <= (valid_low < 4'd4) ? 4'd4 : valid_low;
+      op_offset <= walk_position[3:0];
     end else if (issue) begin
       next_chunk <= next_chunk + 5'd1;
-      issuing <= next_chunk != op_last_chunk;
-      issue_timer <= (op_class == CLASS_ROOT) ? 2'd3 : 2'd2;
-    end else if (issue_timer != 2'd0) begin
-      issue_timer <= issue_timer - 2'd1;
+      if (next_chunk == op_last_chunk) begin
+        op_valid <= 1'b0;
+      end
     end
+  end
+
+  // Cycle offsets of the step events from its first cycle
+  logic [3:0] compute_offset;
+  logic [3:0] load_offset;
+  logic [3:0] depend_offset;
+
+  always_comb begin
+    case (op_class)
+      CLASS_ROOT: begin
+        compute_offset = 4'd7;
+        load_offset = 4'd3;
+        depend_offset = op_g ? 4'd3 : 4'd7;
+      end
+      CLASS_MACRO: begin
+        compute_offset = 4'd4;
+        load_offset = op_g ? 4'd1 : 4'd2;
+        depend_offset = op_g ? 4'd1 : 4'd2;
+      end
+      CLASS_XBAR: begin
+        compute_offset = 4'd1;
+        load_offset = 4'd0;
+        depend_offset = 4'd0;
+      end
+      default: begin
+        compute_offset = 4'd0;
+        load_offset = 4'd0;
+        depend_offset = 4'd0;
+      end
+    endcase
+  end
+
+  // Issue checks against the steps in flight
+  step_t      pipe [PIPE_DEPTH];
+  logic [3:0] compute_wait;
+  logic       compute_loads_a;
+  logic [3:0] apply_wait;
+  logic [3:0] metric_wait;
+  logic       spacing_ok;
+  logic       port_ok;
+  logic       data_ok;
+  logic       order_ok;
+  logic       is_macro;
+  logic       is_root;
+
+  assign is_macro = op_class == CLASS_MACRO;
+  assign is_root = op_class == CLASS_ROOT;
+
+  always_comb begin
+    spacing_ok = 1'b1;
+    port_ok = 1'b1;
+    data_ok = 1'b1;
+
+    // Three cycles between macro steps, four between root steps
+    for (int index = 0; index < 3; index++) begin
+      if (pipe[index].valid && pipe[index].step_class == CLASS_ROOT && is_root) begin
+        spacing_ok = 1'b0;
+      end
+      if (index < 2 && pipe[index].valid && pipe[index].step_class == CLASS_MACRO && is_macro) begin
+        spacing_ok = 1'b0;
+      end
+    end
+
+    // Keep both reads clear of the pending writes
+    if (is_macro) begin
+      for (int index = 3; index < 5; index++) begin
+        if (pipe[index].valid && pipe[index].step_class == CLASS_MACRO && pipe[index].dest_macro) begin
+          port_ok = 1'b0;
+        end
+      end
+      for (int index = 6; index < 8; index++) begin
+        if (pipe[index].valid && pipe[index].step_class == CLASS_ROOT && pipe[index].dest_macro) begin
+          port_ok = 1'b0;
+        end
+      end
+    end
+
+    // A short parent must have written its stage before the child reads it
+    if (is_macro) begin
+      for (int index = 0; index < PIPE_DEPTH; index++) begin
+        if (pipe[index].valid && pipe[index].dest_macro && pipe[index].short_op &&
+            pipe[index].stage == op_stage + 4'd1 &&
+            (pipe[index].step_class == CLASS_ROOT || index < 5)) begin
+          data_ok = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    // A load may share the cycle of the last compute, unless that compute
+    // loads operand A itself for the next small step
+    order_ok = (load_offset + 4'd1 >= compute_wait) && (compute_offset + 4'd1 > compute_wait) &&
+               (depend_offset + 4'd1 > apply_wait);
+    if (load_offset + 4'd1 == compute_wait && compute_loads_a) begin
+      order_ok = 1'b0;
+    end
+    if (op_penalty || op_leaf) begin
+      order_ok = order_ok && (compute_offset + 4'd2 > metric_wait);
+    end
+    if (op_class == CLASS_SPEC) begin
+      order_ok = apply_wait <= 4'd1 && compute_wait == 4'd0;
+    end
+  end
+
+  assign issue = op_valid && spacing_ok && port_ok && data_ok && order_ok;
+
+  // Count down to the last scheduled compute, apply and metric update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compute_wait <= 4'd0;
+      compute_loads_a <= 1'b0;
+      apply_wait <= 4'd0;
+      metric_wait <= 4'd0;
+    end else begin
+      compute_wait <= (compute_wait == 4'd0) ? 4'd0 : compute_wait - 4'd1;
+      if (compute_wait <= 4'd1) begin
+        compute_loads_a <= 1'b0;
+      end
+      apply_wait <= (apply_wait == 4'd0) ? 4'd0 : apply_wait - 4'd1;
+      metric_wait <= (metric_wait == 4'd0) ? 4'd0 : metric_wait - 4'd1;
+      if (issue) begin
+        compute_wait <= compute_offset;
+        compute_loads_a <= op_stage >= 4'd2 && op_stage <= 4'd5;
+        if (op_leaf) begin
+          apply_wait <= compute_offset + 4'd4;
+        end
+        if (op_leaf || op_penalty) begin
+          metric_wait <= compute_offset + 4'd4;
+        end
+      end
+    end
+  end
+
+  // Steps in flight
+  step_t issued;
+
+  always_comb begin
+    issued.valid = issue;
+    issued.step_class = op_class;
+    issued.g = op_g;
+    issued.stage = op_stage;
+    issued.chunk = next_chunk;
+    issued.last = next_chunk == op_last_chunk;
+    issued.dest_macro = op_dest_macro;
+    issued.short_op = op_short;
+    issued.penalty = op_penalty;
+    issued.leaf = op_leaf;
+    issued.base = op_base;
+    issued.level_low = op_level_low;
+    issued.offset = op_offset;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < PIPE_DEPTH; index++) begin
-        pipe_valid[index] <= 1'b0;
-      end
-      for (int index = 0; index < POST_DEPTH; index++) begin
-        post_valid[index] <= 1'b0;
+        pipe[index] <= '0;
       end
     end else begin
-      pipe_valid[0] <= issue;
+      pipe[0] <= issued;
       for (int index = 1; index < PIPE_DEPTH; index++) begin
-        pipe_valid[index] <= pipe_valid[index - 1];
+        pipe[index] <= pipe[index - 1];
       end
-      post_valid[0] <= compute;
-      for (int index = 1; index < POST_DEPTH; index++) begin
-        post_valid[index] <= post_valid[index - 1];
-      end
+    end
+  end
+
+  // Find the step behind each event of the next cycle
+  logic  next_compute;
+  step_t compute_step;
+  logic  next_b;
+  step_t b_step;
+  logic  next_load_a;
+  logic  next_load_b;
+  logic  next_read_ps;
+  step_t load_step;
+
+  always_comb begin
+    next_compute = 1'b0;
+    compute_step = issued;
+    if (issue && (op_class == CLASS_BYPASS || op_class == CLASS_SPEC)) begin
+      next_compute = 1'b1;
+    end else if (pipe[0].valid && pipe[0].step_class == CLASS_XBAR) begin
+      next_compute = 1'b1;
+      compute_step = pipe[0];
+    end else if (pipe[3].valid && pipe[3].step_class == CLASS_MACRO) begin
+      next_compute = 1'b1;
+      compute_step = pipe[3];
+    end else if (pipe[6].valid && pipe[6].step_class == CLASS_ROOT) begin
+      next_compute = 1'b1;
+      compute_step = pipe[6];
+    end
+  end
+
+  always_comb begin
+    next_b = 1'b0;
+    b_step = issued;
+    if (issue && op_class == CLASS_XBAR && op_g) begin
+      next_b = 1'b1;
+    end else if (pipe[0].valid && pipe[0].step_class == CLASS_MACRO && pipe[0].g) begin
+      next_b = 1'b1;
+      b_step = pipe[0];
+    end else if (pipe[2].valid && pipe[2].step_class == CLASS_ROOT && pipe[2].g) begin
+      next_b = 1'b1;
+      b_step = pipe[2];
+    end
+  end
+
+  always_comb begin
+    next_load_a = 1'b0;
+    next_load_b = 1'b0;
+    load_step = issued;
+    if (issue && op_class == CLASS_XBAR) begin
+      next_load_a = 1'b1;
+    end else if (pipe[1].valid && pipe[1].step_class == CLASS_MACRO) begin
+      next_load_a = 1'b1;
+      load_step = pipe[1];
+    end else if (pipe[2].valid && pipe[2].step_class == CLASS_MACRO) begin
+      next_load_b = 1'b1;
+      load_step = pipe[2];
+    end
+    next_read_ps = next_b && !(issue && op_class == CLASS_XBAR);
+  end
+
+  // Register every event, so the datapath sees flip-flops only
+  logic [3:0] b_child;
+  logic [3:0] b_level_low;
+  logic [4:0] b_chunk;
+
+  assign b_child = b_step.stage - 4'd1;
+  assign b_level_low = b_step.level_low;
+  assign b_chunk = b_step.chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_a <= 1'b0;
+      load_b <= 1'b0;
+      staging_load <= 4'd0;
+      read_ps <= 1'b0;
+      b_strobe <= 1'b0;
+      compute <= 1'b0;
+      own_strobe <= 1'b0;
+      spec_capture <= 1'b0;
+      compute_spec <= 1'b0;
+      partial_clear <= 1'b0;
+    end else begin
+      load_a <= next_load_a;
+      load_b <= next_load_b;
+      staging_load[0] <= pipe[2].valid && pipe[2].step_class == CLASS_ROOT;
+      staging_load[1] <= pipe[3].valid && pipe[3].step_class == CLASS_ROOT;
+      staging_load[2] <= pipe[4].valid && pipe[4].step_class == CLASS_ROOT;
+      staging_load[3] <= pipe[5].valid && pipe[5].step_class == CLASS_ROOT;
+      read_ps <= next_read_ps;
+      b_strobe <= next_b;
+      compute <= next_compute;
+      own_strobe <= next_compute && compute_step.stage >= 4'd2;
+      spec_capture <= next_compute && compute_step.stage == 4'd1 && !compute_step.g && compute_step.leaf;
+      compute_spec <= next_compute && compute_step.step_class == CLASS_SPEC;
+      partial_clear <= next_compute && compute_step.stage == 4'd5;
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_chunk[0] <= next_chunk;
-    pipe_last[0] <= next_chunk == op_last_chunk;
-    for (int index = 1; index < PIPE_DEPTH; index++) begin
-      pipe_chunk[index] <= pipe_chunk[index - 1];
-      pipe_last[index] <= pipe_last[index - 1];
+    if (next_load_a || next_load_b || next_read_ps) begin
+      read_stage <= load_step.stage;
+      read_macro <= load_step.step_class != CLASS_XBAR;
+      path_read_stage <= 2'(load_step.stage - 4'd1);
     end
-  end
-
-  always_comb begin
-    pipe_busy = issuing || macro_enable || staging_read;
-    for (int index = 0; index < PIPE_DEPTH; index++) begin
-      pipe_busy = pipe_busy || pipe_valid[index];
-    end
-    for (int index = 0; index < POST_DEPTH; index++) begin
-      pipe_busy = pipe_busy || post_valid[index];
-    end
-  end
-
-  assign op_done = state == RUN && !op_start && !pipe_busy;
-
-  // Step events by class
-  logic       is_root;
-  logic       is_macro;
-  logic       is_small;
-  logic [4:0] b_chunk;
-
-  assign is_root = op_class == CLASS_ROOT;
-  assign is_macro = op_class == CLASS_MACRO;
-  assign is_small = op_class == CLASS_SMALL;
-
-  always_comb begin
-    staging_load = 4'd0;
-    load_a = 1'b0;
-    load_b = 1'b0;
-    b_strobe = 1'b0;
-    compute = 1'b0;
-    b_chunk = 5'd0;
-    if (is_root) begin
-      staging_load = {pipe_valid[6], pipe_valid[5], pipe_valid[4], pipe_valid[3]};
-      b_strobe = op_g && pipe_valid[4];
-      b_chunk = pipe_chunk[4];
-      compute = pipe_valid[7];
-    end else if (is_macro) begin
-      load_a = pipe_valid[3];
-      load_b = pipe_valid[4];
-      b_strobe = op_g && pipe_valid[3];
-      b_chunk = pipe_chunk[3];
-      compute = pipe_valid[5];
-    end else if (op_bypass) begin
-      compute = pipe_valid[0];
-    end else begin
-      load_a = pipe_valid[0];
-      b_strobe = op_g && pipe_valid[0];
-      compute = pipe_valid[1];
-    end
-  end
-
-  assign compute_g = op_g;
-  assign compute_small = op_stage <= 4'd4;
-  assign compute_half = 2'(op_stage - 4'd1);
-  assign compute_bypass = op_store != 4'd0;
-  assign store_stage = op_store;
-  assign partial_clear = compute && op_stage == 4'd5;
-  assign read_stage = op_stage;
-  assign read_macro = !is_small;
-  assign path_read_stage = 2'(op_stage - 4'd1);
-
-  // Chain of left codewords below the g step
-  logic [3:0] g_child;
-
-  assign g_child = op_stage - 4'd1;
-  assign b_small = op_stage <= 4'd4;
-  assign b_offset = op_offset;
-  assign b_base = op_base;
-
-  always_comb begin
-    b_levels = 5'd0;
-    ps_write = 5'd0;
-    ps_rotate = 5'd0;
-    for (int level = 0; level < 5; level++) begin
-      if (4'(level + 4) >= op_level_low && 4'(level + 4) < g_child && !b_chunk[level]) begin
-        b_levels[level] = 1'b1;
+    if (next_b) begin
+      b_small <= b_step.stage <= 4'd4;
+      b_offset <= b_step.offset;
+      b_base <= b_step.base;
+      for (int level = 0; level < 5; level++) begin
+        b_levels[level] <= 4'(level + 4) >= b_level_low && 4'(level + 4) < b_child && !b_chunk[level];
+        ps_rotate[level] <= 4'(level + 4) < b_child;
+        ps_write[level] <= 4'(level + 4) == b_child;
       end
-      if (4'(level + 4) < g_child) begin
-        ps_rotate[level] = 1'b1;
-      end
-      if (4'(level + 4) == g_child) begin
-        ps_write[level] = 1'b1;
-      end
+    end
+    if (next_compute) begin
+      compute_g <= compute_step.g;
+      compute_small <= compute_step.stage <= 4'd4;
+      compute_half <= 2'(compute_step.stage - 4'd1);
+      compute_bypass <= compute_step.stage >= 4'd2 && compute_step.stage <= 4'd5;
+      store_stage <= (compute_step.stage >= 4'd2 && compute_step.stage <= 4'd5) ?
+                     4'(1 << (compute_step.stage - 4'd2)) : 4'd0;
+      own_stage <= compute_step.stage - 4'd1;
     end
   end
 
   // Penalty and selection follow the compute cycle
-  assign penalty_sum = post_valid[0] && op_penalty;
-  assign penalty_add = post_valid[1] && op_penalty;
-  assign minimum_strobe = post_valid[2] && op_penalty;
-  assign penalty_subtract = post_valid[3] && op_penalty;
-  assign penalty_lanes = op_lanes;
-  assign candidate_strobe = post_valid[0] && op_leaf;
-  assign compare_strobe = post_valid[1] && op_leaf;
-  assign rank_strobe = post_valid[2] && op_leaf;
-  assign apply = post_valid[3] && op_leaf;
+  logic [3:0]  post_penalty;
+  logic [3:0]  post_leaf;
+  logic        compute_penalty;
+  logic        compute_leaf;
+  logic [3:0]  compute_leaf_local;
+  logic [3:0]  compute_lane_stage;
+  logic [3:0]  post_leaf_local [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compute_penalty <= 1'b0;
+      compute_leaf <= 1'b0;
+      post_penalty <= 4'd0;
+      post_leaf <= 4'd0;
+    end else begin
+      compute_penalty <= next_compute && compute_step.penalty;
+      compute_leaf <= next_compute && compute_step.leaf;
+      post_penalty <= {post_penalty[2:0], compute_penalty};
+      post_leaf <= {post_leaf[2:0], compute_leaf};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_compute) begin
+      compute_leaf_local <= compute_step.offset + 4'(compute_step.g);
+      compute_lane_stage <= compute_step.stage;
+    end
+    post_leaf_local[0] <= compute_leaf_local;
+    for (int index = 1; index < 4; index++) begin
+      post_leaf_local[index] <= post_leaf_local[index - 1];
+    end
+    if (compute) begin
+      penalty_lanes <= (compute_lane_stage >= 4'd5) ? 16'hFFFF : 16'((1 << (1 << (compute_lane_stage - 4'd1))) - 1);
+    end
+  end
+
+  assign penalty_sum = post_penalty[0];
+  assign penalty_add = post_penalty[1];
+  assign minimum_strobe = post_penalty[2];
+  assign penalty_subtract = post_penalty[3];
+  assign candidate_strobe = post_leaf[0];
+  assign compare_strobe = post_leaf[1];
+  assign rank_strobe = post_leaf[2];
+  assign apply = post_leaf[3];
 
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      leaf_mask[bit_index] = (4'(bit_index) & ~op_leaf_local) == 4'd0;
+      leaf_mask[bit_index] = (4'(bit_index) & ~post_leaf_local[3]) == 4'd0;
     end
   end
 
-  // Macro and staging requests, one cycle ahead of use
-  logic [5:0] macro_base_read;
-  logic [5:0] macro_base_write;
-  logic [5:0] macro_half;
-  logic       write_now;
-  logic [4:0] write_chunk;
+  // Survivor count and information-bit index
+  logic [3:0] active;
+  logic [6:0] info_count;
 
-  assign macro_base_read = 6'(64 - (1 << (op_stage - 4'd3)));
-  assign macro_base_write = 6'(64 - (1 << (op_stage - 4'd4)));
-  assign macro_half = 6'(1 << (op_stage - 4'd5));
+  assign active_paths = active;
+  assign info_index = info_count[5:0];
+  assign info_payload = info_count < payload_bits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == LOAD) begin
+      active <= 4'd1;
+      info_count <= 7'd0;
+    end else if (apply) begin
+      active <= ({active, 1'b0} > 5'(LIST_SIZE)) ? 4'(LIST_SIZE) : {active[2:0], 1'b0};
+      info_count <= info_count + 7'd1;
+    end
+  end
+
+  // Macro and staging requests, registered one cycle ahead
+  logic [5:0] read_base;
+  logic [5:0] read_half;
+  logic [5:0] write_base;
+  step_t      write_step;
+  logic       next_write;
 
   always_comb begin
-    write_now = 1'b0;
-    write_chunk = pipe_chunk[7];
-    if (op_dest_macro) begin
-      if (is_root && pipe_valid[7]) begin
-        write_now = 1'b1;
-      end else if (is_macro && pipe_valid[5] && pipe_last[5]) begin
-        write_now = 1'b1;
-        write_chunk = pipe_chunk[5];
-      end else if (is_macro && pipe_valid[7] && !pipe_last[7]) begin
-        write_now = 1'b1;
-      end
+    next_write = 1'b0;
+    write_step = pipe[4];
+    if (pipe[4].valid && pipe[4].step_class == CLASS_MACRO && pipe[4].dest_macro) begin
+      next_write = 1'b1;
+    end else if (pipe[7].valid && pipe[7].step_class == CLASS_ROOT && pipe[7].dest_macro) begin
+      next_write = 1'b1;
+      write_step = pipe[7];
     end
   end
+
+  // Stage s holds words 64 - 2^(s-3) onwards
+  assign read_base = 6'(64 - (1 << (op_stage - 4'd3)));
+  assign read_half = 6'(1 << (pipe[0].stage - 4'd5));
+  assign write_base = 6'(64 - (1 << (write_step.stage - 4'd4)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -521,15 +727,15 @@ module scid_scl_control #(
     end else if (issue && is_macro) begin
       macro_enable <= 1'b1;
       macro_write <= 1'b0;
-      macro_address <= macro_base_read + 6'(next_chunk);
-    end else if (pipe_valid[0] && is_macro) begin
+      macro_address <= read_base + 6'(next_chunk);
+    end else if (pipe[0].valid && pipe[0].step_class == CLASS_MACRO) begin
       macro_enable <= 1'b1;
       macro_write <= 1'b0;
-      macro_address <= macro_base_read + macro_half + 6'(pipe_chunk[0]);
-    end else if (write_now) begin
+      macro_address <= macro_address + read_half;
+    end else if (next_write) begin
       macro_enable <= 1'b1;
       macro_write <= 1'b1;
-      macro_address <= macro_base_write + 6'(write_chunk);
+      macro_address <= write_base + 6'(write_step.chunk);
     end else begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
@@ -546,22 +752,72 @@ module scid_scl_control #(
       staging_address <= 7'd0;
       staging_release <= 1'b0;
     end else begin
-      staging_release <= (is_root && op_g && pipe_valid[6] && pipe_last[6]) || (state == FINISH && skip);
+      staging_release <= (pipe[6].valid && pipe[6].step_class == CLASS_ROOT && pipe[6].g && pipe[6].last) ||
+                         (state == FINISH && skip);
       if (issue && is_root) begin
         staging_read <= 1'b1;
         staging_address <= {1'b0, next_chunk, 1'b0};
-      end else if (pipe_valid[0] && is_root) begin
+      end else if (pipe[0].valid && pipe[0].step_class == CLASS_ROOT) begin
         staging_read <= 1'b1;
-        staging_address <= {1'b0, pipe_chunk[0], 1'b1};
-      end else if (pipe_valid[1] && is_root) begin
+        staging_address <= {1'b0, pipe[0].chunk, 1'b1};
+      end else if (pipe[1].valid && pipe[1].step_class == CLASS_ROOT) begin
         staging_read <= 1'b1;
-        staging_address <= {1'b0, pipe_chunk[1], 1'b0} + staging_half;
-      end else if (pipe_valid[2] && is_root) begin
+        staging_address <= {1'b0, pipe[1].chunk, 1'b0} + staging_half;
+      end else if (pipe[2].valid && pipe[2].step_class == CLASS_ROOT) begin
         staging_read <= 1'b1;
-        staging_address <= {1'b0, pipe_chunk[2], 1'b1} + staging_half;
+        staging_address <= {1'b0, pipe[2].chunk, 1'b1} + staging_half;
       end else begin
         staging_read <= 1'b0;
       end
+    end
+  end
+
+  // Job sequence
+  logic in_flight;
+
+  always_comb begin
+    in_flight = op_valid || compute || compute_wait != 4'd0 || apply_wait != 4'd0 || metric_wait != 4'd0 ||
+                macro_enable || staging_read;
+    for (int index = 0; index < PIPE_DEPTH; index++) begin
+      in_flight = in_flight || pipe[index].valid;
+    end
+  end
+
+  assign job_start = state == LOAD;
+  assign finish = state == FINISH;
+  assign finish_skip = skip;
+  assign finish_status = status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (transfer) begin
+            state <= job_skip ? FINISH : LOAD;
+          end
+        end
+        LOAD: state <= ROOT;
+        ROOT: state <= WALK;
+        WALK: begin
+          if (walk_done) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!in_flight) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: state <= WAIT_OUTPUT;
+        WAIT_OUTPUT: begin
+          if (!finish_busy) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
     end
   end
 

@@ -12,18 +12,21 @@ module scid_scl_crossbar #(
   input  logic                        apply,
   input  logic [3*LIST_SIZE-1:0]      apply_parent,
 
-  // LLR operands
+  // LLR operands, or the partial-sum heads of every stage 4 to 8
   input  logic [3:0]                  read_stage,
   input  logic                        read_macro,
+  input  logic                        read_ps,
   input  logic [128*LIST_SIZE-1:0]    macro_data,
   input  logic [128*LIST_SIZE-1:0]    small_operands,
   output logic [128*LIST_SIZE-1:0]    operands,
 
-  // Partial sums
+  // Partial sums and right-leaf LLRs, taken from the parent
   input  logic [80*LIST_SIZE-1:0]     ps_heads,
-  output logic [80*LIST_SIZE-1:0]     ps_selected,
   input  logic [16*LIST_SIZE-1:0]     partial_sums,
-  output logic [16*LIST_SIZE-1:0]     parent_partial_sums
+  output logic [16*LIST_SIZE-1:0]     parent_partial_sums,
+  input  logic [LIST_SIZE-1:0]        apply_bit,
+  input  logic [16*LIST_SIZE-1:0]     spec_values,
+  output logic [8*LIST_SIZE-1:0]      spec_selected
 );
 
   logic [2:0] pointer [LIST_SIZE][10];
@@ -51,18 +54,27 @@ module scid_scl_crossbar #(
   // Choose the source of every slot
   always_comb begin
     for (int slot = 0; slot < LIST_SIZE; slot++) begin
-      slot_data[slot] = read_macro ? macro_data[128 * slot +: 128] : small_operands[128 * slot +: 128];
+      if (read_ps) begin
+        slot_data[slot] = {48'd0, ps_heads[80 * slot +: 80]};
+      end else if (read_macro) begin
+        slot_data[slot] = macro_data[128 * slot +: 128];
+      end else begin
+        slot_data[slot] = small_operands[128 * slot +: 128];
+      end
     end
   end
 
-  // Each path reads the slot its pointer names
+  // Each path reads the slot its pointer names, one pointer per 16-bit group
+  // for the partial sums of stages 4 to 8
   always_comb begin
     for (int path = 0; path < LIST_SIZE; path++) begin
-      operands[128 * path +: 128] = slot_data[pointer[path][read_stage]];
-      for (int level = 0; level < 5; level++) begin
-        ps_selected[80 * path + 16 * level +: 16] = ps_heads[80 * pointer[path][level + 4] + 16 * level +: 16];
+      for (int group = 0; group < 8; group++) begin
+        logic [2:0] slot;
+        slot = (read_ps && group < 5) ? pointer[path][group + 4] : pointer[path][read_stage];
+        operands[128 * path + 16 * group +: 16] = slot_data[slot][16 * group +: 16];
       end
       parent_partial_sums[16 * path +: 16] = partial_sums[16 * apply_parent[3 * path +: 3] +: 16];
+      spec_selected[8 * path +: 8] = spec_values[16 * apply_parent[3 * path +: 3] + 8 * apply_bit[path] +: 8];
     end
   end
 

@@ -51,6 +51,9 @@ module scid_scl_decoder #(
   logic [1:0]    compute_half;
   logic          compute_bypass;
   logic [3:0]    store_stage;
+  logic          compute_spec;
+  logic          spec_capture;
+  logic          read_ps;
   logic [1:0]    path_read_stage;
   logic          penalty_sum;
   logic [15:0]   penalty_lanes;
@@ -82,7 +85,8 @@ module scid_scl_decoder #(
   logic [128*LIST_SIZE-1:0] operands;
   logic [128*LIST_SIZE-1:0] results;
   logic [80*LIST_SIZE-1:0]  ps_heads;
-  logic [80*LIST_SIZE-1:0]  ps_selected;
+  logic [16*LIST_SIZE-1:0]  spec_values;
+  logic [8*LIST_SIZE-1:0]   spec_selected;
   logic [16*LIST_SIZE-1:0]  partial_sums;
   logic [16*LIST_SIZE-1:0]  parent_partial_sums;
   logic [12*LIST_SIZE-1:0]  penalized_metrics;
@@ -127,6 +131,8 @@ module scid_scl_decoder #(
     .compute_half     (compute_half),
     .compute_bypass   (compute_bypass),
     .store_stage      (store_stage),
+    .compute_spec     (compute_spec),
+    .spec_capture     (spec_capture),
     .path_read_stage  (path_read_stage),
     .penalty_sum      (penalty_sum),
     .penalty_lanes    (penalty_lanes),
@@ -145,6 +151,7 @@ module scid_scl_decoder #(
     .own_stage        (own_stage),
     .read_stage       (read_stage),
     .read_macro       (read_macro),
+    .read_ps          (read_ps),
     .info_index       (info_index),
     .info_payload     (info_payload),
     .finish           (finish),
@@ -171,14 +178,17 @@ module scid_scl_decoder #(
       .b_levels           (b_levels),
       .ps_write           (ps_write),
       .ps_rotate          (ps_rotate),
-      .ps_heads_in        (ps_selected[80 * path +: 80]),
-      .ps_heads_out       (ps_heads[80 * path +: 80]),
+      .ps_heads           (ps_heads[80 * path +: 80]),
       .compute            (compute),
       .compute_g          (compute_g),
       .compute_small      (compute_small),
       .compute_half       (compute_half),
       .compute_bypass     (compute_bypass),
       .store_stage        (store_stage),
+      .compute_spec       (compute_spec),
+      .spec_capture       (spec_capture),
+      .spec_in            (spec_selected[8 * path +: 8]),
+      .spec_values        (spec_values[16 * path +: 16]),
       .result             (results[128 * path +: 128]),
       .read_stage         (path_read_stage),
       .small_operand      (small_operands[128 * path +: 128]),
@@ -226,13 +236,16 @@ module scid_scl_decoder #(
     .apply_parent        (survivor_parent),
     .read_stage          (read_stage),
     .read_macro          (read_macro),
+    .read_ps             (read_ps),
     .macro_data          (macro_data),
     .small_operands      (small_operands),
     .operands            (operands),
     .ps_heads            (ps_heads),
-    .ps_selected         (ps_selected),
     .partial_sums        (partial_sums),
-    .parent_partial_sums (parent_partial_sums)
+    .parent_partial_sums (parent_partial_sums),
+    .apply_bit           (survivor_bit),
+    .spec_values         (spec_values),
+    .spec_selected       (spec_selected)
   );
 
   scid_scl_select #(.LIST_SIZE(LIST_SIZE)) u_select (

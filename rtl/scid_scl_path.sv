@@ -20,8 +20,7 @@ module scid_scl_path (
   input  logic [4:0]   b_levels,
   input  logic [4:0]   ps_write,
   input  logic [4:0]   ps_rotate,
-  input  logic [79:0]  ps_heads_in,
-  output logic [79:0]  ps_heads_out,
+  output logic [79:0]  ps_heads,
 
   // f/g step
   input  logic         compute,
@@ -30,6 +29,10 @@ module scid_scl_path (
   input  logic [1:0]   compute_half,
   input  logic         compute_bypass,
   input  logic [3:0]   store_stage,
+  input  logic         compute_spec,
+  input  logic         spec_capture,
+  input  logic [7:0]   spec_in,
+  output logic [15:0]  spec_values,
   output logic [127:0] result,
 
   // Small-stage operand towards the crossbar
@@ -178,7 +181,7 @@ module scid_scl_path (
     chain_value = b_base ? partial_sums : 16'd0;
     for (int level = 0; level < 5; level++) begin
       if (b_levels[level]) begin
-        chain_value = chain_value ^ ps_heads_in[16 * level +: 16];
+        chain_value = chain_value ^ xbar_operand[16 * level +: 16];
       end
     end
     b_value = b_small ? (partial_sums >> b_offset) : chain_value;
@@ -211,7 +214,7 @@ module scid_scl_path (
       end
     end
 
-    assign ps_heads_out[16 * level +: 16] = storage[15:0];
+    assign ps_heads[16 * level +: 16] = storage[15:0];
   end
 
   // Register the g bits of the step
@@ -241,7 +244,16 @@ module scid_scl_path (
   scid_clock_gate #(.DRIVE(4)) u_gate_result (.clk(clk), .enable(compute), .scan_en(scan_en), .gated_clk(result_clk));
 
   always_ff @(posedge result_clk) begin
-    result <= fg_out;
+    result[127:8] <= fg_out[127:8];
+    result[7:0] <= compute_spec ? spec_in : fg_out[7:0];
+  end
+
+  // Both right-leaf LLRs of a stage-1 node, ready before its left leaf is decided
+  always_ff @(posedge clk) begin
+    if (spec_capture) begin
+      spec_values[7:0] <= g_lane(operand_a[7:0], operand_a[15:8], 1'b0);
+      spec_values[15:8] <= g_lane(operand_a[7:0], operand_a[15:8], 1'b1);
+    end
   end
 
   // Small-stage LLR registers, written by the own path only
