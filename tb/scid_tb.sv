@@ -153,7 +153,6 @@ module scid_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // Core-side monitor
 
   logic   core_reset_sampled = 1'b0;
@@ -269,8 +268,7 @@ module scid_tb;
     core_reset_sampled = core_rst_n;
   end
 
-  // ---------------------------------------------------------------------
-  // Descriptor, LLR and result drivers, active on the falling edge
+  // Descriptor, LLR and result drivers on the falling edge
 
   logic [63:0] desc_queue [$];
   int          desc_gap_queue [$];
@@ -330,7 +328,6 @@ module scid_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // AXI4-Lite monitor
 
   logic   axi_reset_sampled = 1'b0;
@@ -447,7 +444,6 @@ module scid_tb;
     axi_reset_sampled = axi_rst_n;
   end
 
-  // ---------------------------------------------------------------------
   // AXI4-Lite master, one write and one read engine
 
   typedef struct {
@@ -598,7 +594,6 @@ module scid_tb;
     r_valid_seen = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------------
   // Command interpreter
 
   // Steps of the interpreter fall between the drivers' falling edge and the next rising edge
