@@ -136,6 +136,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(32)) u_decoded (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(result_counted),
     .count      (decoded)
   );
@@ -143,6 +144,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(32)) u_crc_failures (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(result_failed),
     .count      (crc_failures)
   );
@@ -150,6 +152,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(32)) u_restarts (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(restart_event),
     .count      (restarts)
   );
@@ -157,6 +160,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(32)) u_evictions (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(eviction_event),
     .count      (evictions)
   );
@@ -164,6 +168,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(16)) u_length_errors (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(result_length_counted),
     .count      (length_errors)
   );
@@ -171,6 +176,7 @@ module scid_core_regs (
   scid_event_counter #(.WIDTH(16)) u_descriptor_errors (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (1'b0),
     .count_event(result_descriptor_counted),
     .count      (descriptor_errors)
   );
@@ -247,10 +253,17 @@ module scid_core_regs (
     end
   end
 
-  // Either reset answers at once, and a core reset answers with an error
+  // Either reset answers at once, and a core reset answers with an error and data 0
   always_ff @(posedge clk) begin
     if (!rst_n || !axi_rst_n) begin
       answer_toggle <= request_toggle;
+    end else if (state == STATE_ANSWER) begin
+      answer_toggle <= !answer_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       answer_error <= 1'b1;
       answer_data <= 32'd0;
     end else if (state == STATE_EXECUTE) begin
@@ -258,8 +271,6 @@ module scid_core_regs (
       answer_data <= register_data;
     end else if ((state == STATE_WINDOW_READ) && (window_wait == 2'd2)) begin
       answer_data <= captured_address[0] ? window_data[63:32] : window_data[31:0];
-    end else if (state == STATE_ANSWER) begin
-      answer_toggle <= !answer_toggle;
     end
   end
 

@@ -165,6 +165,8 @@ module scid_tracker (
   logic        legal_rv_pos;
   logic        legal_e_max;
   logic        legal;
+  logic        near_power;
+  logic        low_rate;
   logic [3:0]  n1;
   logic [3:0]  n2;
   logic        puncture_rate;
@@ -191,13 +193,11 @@ module scid_tracker (
       legal <= legal_a && legal_rv_pos && legal_e_max && (e >= {6'd0, k});
       k_log2 <= ceil_log2({6'd0, k});
       puncture_rate <= ({6'd0, k, 4'b0000} <= e_times_7);
-      if (({e, 4'b0000} <= (18'd9 << e_log2)) && ({6'd0, k, 4'b0000} < e_times_9)) begin
-        n1 <= e_log2 - 4'd1;
-      end else begin
-        n1 <= e_log2;
-      end
+      near_power <= ({e, 4'b0000} <= (18'd9 << e_log2));
+      low_rate <= ({6'd0, k, 4'b0000} < e_times_9);
     end
     if (state == STATE_CLAMP) begin
+      n1 <= (near_power && low_rate) ? e_log2 - 4'd1 : e_log2;
       n2 <= k_log2 + 4'd3;
     end
     if (state == STATE_MODE) begin
@@ -606,6 +606,7 @@ module scid_tracker (
   // Count up and compare, so that a shorter slot written mid-count takes effect at once.
   logic [19:0] slot_last;
   logic [19:0] slot_count;
+  logic        slot_end;
   logic        tick;
 
   always_ff @(posedge clk) begin
@@ -616,16 +617,21 @@ module scid_tracker (
     end
   end
 
+  assign slot_end = (slot_count >= slot_last);
+
+  scid_event_counter #(.WIDTH(20)) u_slot_counter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (slot_end),
+    .count_event(1'b1),
+    .count      (slot_count)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_count <= 20'd0;
       tick <= 1'b0;
-    end else if (slot_count >= slot_last) begin
-      slot_count <= 20'd0;
-      tick <= 1'b1;
     end else begin
-      slot_count <= slot_count + 20'd1;
-      tick <= 1'b0;
+      tick <= slot_end;
     end
   end
 
