@@ -137,7 +137,7 @@ module scid_scl_control #(
     end
   end
 
-  // Rate-0 flags of every node, level l holds the nodes of 2^l leaves
+  // Rate-0 flags, level l holding the nodes of 2^l leaves
   logic [1023:0] level0;
   logic [1:0]    child_pair [10];
   logic          frozen_clk;
@@ -151,9 +151,32 @@ module scid_scl_control #(
     level0 <= job_frozen;
   end
 
-  assign child_pair[0] = level0[2 * lookup_position[9:1] +: 2];
+  // Levels 0 to 3 come from the 16 flags of the block around the node
+  logic [15:0] window;
+  logic [7:0]  window1;
+  logic [3:0]  window2;
+  logic [1:0]  window3;
 
-  for (genvar level = 1; level < 10; level++) begin : g_tree
+  always_comb begin
+    window = level0[16 * lookup_position[9:4] +: 16];
+    for (int node = 0; node < 8; node++) begin
+      window1[node] = &window[2 * node +: 2];
+    end
+    for (int node = 0; node < 4; node++) begin
+      window2[node] = &window[4 * node +: 4];
+    end
+    for (int node = 0; node < 2; node++) begin
+      window3[node] = &window[8 * node +: 8];
+    end
+  end
+
+  assign child_pair[0] = window[2 * lookup_position[3:1] +: 2];
+  assign child_pair[1] = window1[2 * lookup_position[3:2] +: 2];
+  assign child_pair[2] = window2[2 * lookup_position[3] +: 2];
+  assign child_pair[3] = window3;
+
+  // Levels 4 to 9 are stored once per job
+  for (genvar level = 4; level < 10; level++) begin : g_tree
     localparam int WIDTH = 1024 >> level;
     localparam int SPAN = 1 << level;
     logic [WIDTH-1:0] flags;
@@ -166,7 +189,7 @@ module scid_scl_control #(
       end
     end
 
-    scid_clock_gate #(.DRIVE(WIDTH > 128 ? 5 : WIDTH > 64 ? 4 : WIDTH > 32 ? 3 : WIDTH > 10 ? 2 : 1)) u_gate (
+    scid_clock_gate #(.DRIVE(WIDTH > 32 ? 3 : WIDTH > 10 ? 2 : 1)) u_gate (
       .clk(clk),
       .enable(state == LOAD),
       .scan_en(scan_en),
@@ -350,7 +373,7 @@ module scid_scl_control #(
       CLASS_ROOT: begin
         compute_offset = 4'd7;
         load_offset = 4'd3;
-        depend_offset = op_g ? 4'd3 : 4'd7;
+        depend_offset = op_g ? 4'd5 : 4'd7;
       end
       CLASS_MACRO: begin
         compute_offset = 4'd4;
@@ -539,9 +562,9 @@ module scid_scl_control #(
     end else if (pipe[0].valid && pipe[0].step_class == CLASS_MACRO && pipe[0].g) begin
       next_b = 1'b1;
       b_step = pipe[0];
-    end else if (pipe[2].valid && pipe[2].step_class == CLASS_ROOT && pipe[2].g) begin
+    end else if (pipe[4].valid && pipe[4].step_class == CLASS_ROOT && pipe[4].g) begin
       next_b = 1'b1;
-      b_step = pipe[2];
+      b_step = pipe[4];
     end
   end
 

@@ -16,6 +16,9 @@ module scid_scl_crossbar #(
   input  logic [3:0]                  read_stage,
   input  logic                        read_macro,
   input  logic                        read_ps,
+  input  logic                        read_staging,
+  input  logic [63:0]                 staging_data,
+  output logic [63:0]                 staging_word,
   input  logic [128*LIST_SIZE-1:0]    macro_data,
   input  logic [128*LIST_SIZE-1:0]    small_operands,
   output logic [128*LIST_SIZE-1:0]    operands,
@@ -31,6 +34,15 @@ module scid_scl_crossbar #(
 
   logic [2:0] pointer [LIST_SIZE][10];
   logic [127:0] slot_data [LIST_SIZE];
+
+  // Convert channel LLRs to sign and magnitude
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] value;
+      value = staging_data[8 * lane +: 8];
+      staging_word[8 * lane +: 8] = {value[7], value[7] ? 7'd0 - value[6:0] : value[6:0]};
+    end
+  end
 
   // Pointer table, identity after reset
   always_ff @(posedge clk) begin
@@ -71,7 +83,8 @@ module scid_scl_crossbar #(
       for (int group = 0; group < 8; group++) begin
         logic [2:0] slot;
         slot = (read_ps && group < 5) ? pointer[path][group + 4] : pointer[path][read_stage];
-        operands[128 * path + 16 * group +: 16] = slot_data[slot][16 * group +: 16];
+        operands[128 * path + 16 * group +: 16] = read_staging ? staging_word[16 * (group % 4) +: 16] :
+                                                  slot_data[slot][16 * group +: 16];
       end
       parent_partial_sums[16 * path +: 16] = partial_sums[16 * apply_parent[3 * path +: 3] +: 16];
       spec_selected[8 * path +: 8] = spec_values[16 * apply_parent[3 * path +: 3] + 8 * apply_bit[path] +: 8];

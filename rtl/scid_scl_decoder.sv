@@ -96,6 +96,7 @@ module scid_scl_decoder #(
   logic [LIST_SIZE-1:0]     survivor_bit;
   logic [12*LIST_SIZE-1:0]  survivor_metric;
   logic [11:0]              minimum_metric;
+  logic [63:0]              staging_word;
 
   scid_scl_control #(.LIST_SIZE(LIST_SIZE)) u_control (
     .clk              (clk),
@@ -170,7 +171,7 @@ module scid_scl_decoder #(
       .load_b             (load_b),
       .xbar_operand       (operands[128 * path +: 128]),
       .staging_load       (staging_load),
-      .staging_data       (staging_data),
+      .staging_word       (staging_word),
       .b_strobe           (b_strobe),
       .b_small            (b_small),
       .b_offset           (b_offset),
@@ -237,6 +238,9 @@ module scid_scl_decoder #(
     .read_stage          (read_stage),
     .read_macro          (read_macro),
     .read_ps             (read_ps),
+    .read_staging        (staging_load[0] | staging_load[1]),
+    .staging_data        (staging_data),
+    .staging_word        (staging_word),
     .macro_data          (macro_data),
     .small_operands      (small_operands),
     .operands            (operands),

@@ -10,7 +10,7 @@ module scid_scl_path (
   input  logic         load_b,
   input  logic [127:0] xbar_operand,
   input  logic [3:0]   staging_load,
-  input  logic [63:0]  staging_data,
+  input  logic [63:0]  staging_word,
 
   // Left partial sums for g
   input  logic         b_strobe,
@@ -80,38 +80,27 @@ module scid_scl_path (
   logic [9:0]   penalty_low;
   logic [9:0]   penalty_high;
 
-  // Magnitude of an LLR that never holds -128
-  function automatic logic [6:0] magnitude(input logic [7:0] value);
-    logic [6:0] negated;
-    negated = 7'd0 - value[6:0];
-    return value[7] ? negated[6:0] : value[6:0];
-  endfunction
-
-  // Min-sum f
+  // LLRs are kept as sign and 7-bit magnitude, so f needs no negation
   function automatic logic [7:0] f_lane(input logic [7:0] upper, input logic [7:0] lower);
-    logic [6:0] upper_mag;
-    logic [6:0] lower_mag;
     logic [6:0] smallest;
-    upper_mag = magnitude(upper);
-    lower_mag = magnitude(lower);
-    smallest = (upper_mag < lower_mag) ? upper_mag : lower_mag;
-    return (upper[7] ^ lower[7]) ? (8'd0 - {1'b0, smallest}) : {1'b0, smallest};
+    smallest = (upper[6:0] < lower[6:0]) ? upper[6:0] : lower[6:0];
+    return {upper[7] ^ lower[7], smallest};
   endfunction
 
-  // g with symmetric saturation
+  // g with symmetric saturation, in sign and magnitude
   function automatic logic [7:0] g_lane(input logic [7:0] upper, input logic [7:0] lower, input logic bit_value);
-    logic signed [8:0] upper_wide;
-    logic signed [8:0] lower_wide;
-    logic signed [8:0] sum;
-    upper_wide = {upper[7], upper};
-    lower_wide = {lower[7], lower};
-    sum = bit_value ? (lower_wide - upper_wide) : (lower_wide + upper_wide);
-    if (sum > 9'sd127) begin
-      return 8'sd127;
-    end else if (sum < -9'sd127) begin
-      return -8'sd127;
+    logic       upper_sign;
+    logic [7:0] sum;
+    logic [7:0] difference;
+    upper_sign = upper[7] ^ bit_value;
+    sum = {1'b0, lower[6:0]} + {1'b0, upper[6:0]};
+    difference = {1'b0, lower[6:0]} - {1'b0, upper[6:0]};
+    if (upper_sign == lower[7]) begin
+      return {lower[7], sum[7] ? 7'd127 : sum[6:0]};
+    end else if (!difference[7]) begin
+      return {lower[7], difference[6:0]};
     end
-    return sum[7:0];
+    return {upper_sign, 7'd0 - difference[6:0]};
   endfunction
 
   // Saturating metric sum
@@ -136,23 +125,11 @@ module scid_scl_path (
   scid_clock_gate #(.DRIVE(3)) u_gate_a_high (.clk(clk), .enable(a_high_enable), .scan_en(scan_en), .gated_clk(a_high_clk));
 
   always_ff @(posedge a_low_clk) begin
-    if (load_a) begin
-      operand_a_low <= xbar_operand[63:0];
-    end else if (staging_load[0]) begin
-      operand_a_low <= staging_data;
-    end else begin
-      operand_a_low <= fg_out[63:0];
-    end
+    operand_a_low <= load_bypass ? fg_out[63:0] : xbar_operand[63:0];
   end
 
   always_ff @(posedge a_high_clk) begin
-    if (load_a) begin
-      operand_a_high <= xbar_operand[127:64];
-    end else if (staging_load[1]) begin
-      operand_a_high <= staging_data;
-    end else begin
-      operand_a_high <= fg_out[127:64];
-    end
+    operand_a_high <= load_bypass ? fg_out[127:64] : xbar_operand[127:64];
   end
 
   // Operand B, loaded from the crossbar or the staging word
@@ -163,11 +140,11 @@ module scid_scl_path (
   scid_clock_gate #(.DRIVE(3)) u_gate_b_high (.clk(clk), .enable(load_b | staging_load[3]), .scan_en(scan_en), .gated_clk(b_high_clk));
 
   always_ff @(posedge b_low_clk) begin
-    operand_b_low <= load_b ? xbar_operand[63:0] : staging_data;
+    operand_b_low <= load_b ? xbar_operand[63:0] : staging_word;
   end
 
   always_ff @(posedge b_high_clk) begin
-    operand_b_high <= load_b ? xbar_operand[127:64] : staging_data;
+    operand_b_high <= load_b ? xbar_operand[127:64] : staging_word;
   end
 
   assign operand_a = {operand_a_high, operand_a_low};
@@ -302,10 +279,10 @@ module scid_scl_path (
       high_sum = 10'd0;
       for (int lane = 0; lane < 8; lane++) begin
         if (penalty_lanes[lane] && result[8 * lane + 7]) begin
-          low_sum = low_sum + {3'd0, magnitude(result[8 * lane +: 8])};
+          low_sum = low_sum + {3'd0, result[8 * lane +: 7]};
         end
         if (penalty_lanes[lane + 8] && result[8 * lane + 71]) begin
-          high_sum = high_sum + {3'd0, magnitude(result[8 * lane + 64 +: 8])};
+          high_sum = high_sum + {3'd0, result[8 * lane + 64 +: 7]};
         end
       end
       penalty_low <= low_sum;
@@ -325,10 +302,8 @@ module scid_scl_path (
   // Leaf candidates from the leaf LLR in lane 0
   always_ff @(posedge clk) begin
     if (candidate_strobe) begin
-      logic [6:0] leaf_magnitude;
-      leaf_magnitude = magnitude(result[7:0]);
-      candidate_metric0 <= result[7] ? metric_add(metric, {4'd0, leaf_magnitude}) : metric;
-      candidate_metric1 <= result[7] ? metric : metric_add(metric, {4'd0, leaf_magnitude});
+      candidate_metric0 <= result[7] ? metric_add(metric, {4'd0, result[6:0]}) : metric;
+      candidate_metric1 <= result[7] ? metric : metric_add(metric, {4'd0, result[6:0]});
     end
   end
 

@@ -37,18 +37,16 @@ module scid_scl_select #(
     end
   end
 
-  // Compare every pair, ties go to the lower candidate
+  // Compare every pair once, ties go to the lower candidate
   always_ff @(posedge clk) begin
     if (compare_strobe) begin
       for (int index = 0; index < CANDIDATES; index++) begin
-        for (int other = 0; other < CANDIDATES; other++) begin
-          if (other == index) begin
-            precedes[index][other] <= 1'b0;
-          end else if (other < index) begin
-            precedes[index][other] <= active[other] && (candidate[other] <= candidate[index]);
-          end else begin
-            precedes[index][other] <= active[other] && (candidate[other] < candidate[index]);
-          end
+        precedes[index][index] <= 1'b0;
+        for (int other = 0; other < index; other++) begin
+          logic lower_first;
+          lower_first = candidate[other] <= candidate[index];
+          precedes[index][other] <= active[other] && lower_first;
+          precedes[other][index] <= active[index] && !lower_first;
         end
       end
     end
@@ -87,25 +85,33 @@ module scid_scl_select #(
     end
   end
 
-  // Smallest active metric, from all pairwise comparisons
+  // Smallest active metric, from one comparison per pair
+  logic [LIST_SIZE-1:0] below [LIST_SIZE];
+
+  always_comb begin
+    for (int path = 0; path < LIST_SIZE; path++) begin
+      below[path][path] = 1'b0;
+      for (int other = 0; other < path; other++) begin
+        logic other_first;
+        other_first = penalized_metrics[12 * other +: 12] < penalized_metrics[12 * path +: 12];
+        below[path][other] = other_first && other < int'(active_paths);
+        below[other][path] = !other_first && path < int'(active_paths);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       minimum_metric <= 12'd0;
     end else if (minimum_strobe) begin
       logic [11:0] smallest;
+      logic        taken;
       smallest = 12'd0;
+      taken = 1'b0;
       for (int path = 0; path < LIST_SIZE; path++) begin
-        logic is_smallest;
-        is_smallest = path < int'(active_paths);
-        for (int other = 0; other < LIST_SIZE; other++) begin
-          if (other != path && other < int'(active_paths)) begin
-            if (penalized_metrics[12 * other +: 12] < penalized_metrics[12 * path +: 12]) begin
-              is_smallest = 1'b0;
-            end
-          end
-        end
-        if (is_smallest) begin
-          smallest = smallest | penalized_metrics[12 * path +: 12];
+        if (path < int'(active_paths) && below[path] == '0 && !taken) begin
+          smallest = penalized_metrics[12 * path +: 12];
+          taken = 1'b1;
         end
       end
       minimum_metric <= smallest;
