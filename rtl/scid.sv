@@ -1,7 +1,7 @@
 // Marmolada-SCID top
 
 module scid #(
-  parameter int LIST_SIZE = 8
+  parameter int LIST_SIZE = 6
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
