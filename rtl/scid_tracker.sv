@@ -53,6 +53,7 @@ module scid_tracker (
     STATE_SCAN,
     STATE_CHOOSE,
     STATE_FETCH,
+    STATE_CHECK,
     STATE_COMPARE,
     STATE_OFFER,
     STATE_HOLD
@@ -221,7 +222,11 @@ module scid_tracker (
   // Pick the rate-matching mode once N is known
   logic e_at_least_n;
 
-  assign e_at_least_n = ({2'b00, e} >= (16'd1 << log2n));
+  always_ff @(posedge clk) begin
+    if (state == STATE_SCAN) begin
+      e_at_least_n <= ({2'b00, e} >= (16'd1 << log2n));
+    end
+  end
 
   always_comb begin
     if (e_at_least_n) begin
@@ -513,7 +518,13 @@ module scid_tracker (
   logic [1:0] rv_new;
 
   assign buffer_e_at_least_n = ({2'b00, buffer_e} >= (16'd1 << log2n));
-  assign same_code = (buffer_log2n == log2n) && (buffer_a == a) && ((buffer_e == e) || (e_at_least_n && buffer_e_at_least_n));
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_CHECK) begin
+      same_code <= (buffer_log2n == log2n) && (buffer_a == a) && ((buffer_e == e) || (e_at_least_n && buffer_e_at_least_n));
+    end
+  end
+
   assign combine = (kind == KIND_MATCH) && same_code;
   assign restart = (kind == KIND_MATCH) && !same_code;
   assign rv_new = rv_sequence[2*index +: 2];
@@ -589,7 +600,8 @@ module scid_tracker (
           end
         end
         STATE_CHOOSE: state <= STATE_FETCH;
-        STATE_FETCH: state <= STATE_COMPARE;
+        STATE_FETCH: state <= STATE_CHECK;
+        STATE_CHECK: state <= STATE_COMPARE;
         STATE_COMPARE: state <= STATE_OFFER;
         STATE_OFFER: state <= STATE_HOLD;
         STATE_HOLD: begin
