@@ -124,7 +124,7 @@ module scid_scl_control #(
   logic        skip;
   logic        transfer;
 
-  assign job_ready = state == IDLE;
+  assign job_ready = state == IDLE && rst_n;
   assign transfer = job_valid && job_ready;
   assign busy = state != IDLE;
 
@@ -775,8 +775,7 @@ module scid_scl_control #(
       staging_address <= 7'd0;
       staging_release <= 1'b0;
     end else begin
-      staging_release <= (pipe[6].valid && pipe[6].step_class == CLASS_ROOT && pipe[6].g && pipe[6].last) ||
-                         (state == FINISH && skip);
+      staging_release <= pipe[6].valid && pipe[6].step_class == CLASS_ROOT && pipe[6].g && pipe[6].last;
       if (issue && is_root) begin
         staging_read <= 1'b1;
         staging_address <= {1'b0, next_chunk, 1'b0};

@@ -73,6 +73,7 @@ module scid_scl_decoder_tb;
   int          ready_percent;
   bit          macro_busy [2];
   int          release_count;
+  int          decoded_jobs;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -85,8 +86,10 @@ module scid_scl_decoder_tb;
   always @(posedge clk) begin
     if (job_valid && job_ready) begin
       transfer_cycle[jobs_transferred] = cycle;
-      decode_macro <= job_macro[jobs_transferred];
-      macro_busy[job_macro[jobs_transferred]] = 1'b1;
+      if (!job_skip) begin
+        decode_macro <= job_macro[jobs_transferred];
+        macro_busy[job_macro[jobs_transferred]] = 1'b1;
+      end
       jobs_transferred++;
     end
   end
@@ -137,6 +140,57 @@ module scid_scl_decoder_tb;
     end
   end
 
+  // Nothing moves at the ports while the decoder is in reset
+  logic port_reset_seen;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    port_reset_seen <= !port_rst_n;
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n && (job_ready || staging_read || staging_release)) begin
+      $display("FAIL decoder active in reset at cycle %0d", cycle);
+      errors++;
+    end
+    if (port_reset_seen && res_valid) begin
+      $display("FAIL result valid in reset at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
+  // Optional reset in the middle of one decode
+  int  reset_job;
+  int  reset_delay;
+  bit  reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+    if (!$value$plusargs("reset_job=%d", reset_job)) begin
+      reset_job = -1;
+    end
+    if (!$value$plusargs("reset_delay=%d", reset_delay)) begin
+      reset_delay = 300;
+    end
+    if (reset_job >= 0) begin
+      wait (jobs_transferred > reset_job);
+      repeat (reset_delay) @(negedge clk);
+      $display("reset in job %0d, %0d cycles after its transfer", reset_job, reset_delay);
+      port_rst_n <= 1'b0;
+      @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (5) @(negedge clk);
+      port_rst_n <= 1'b1;
+      @(negedge clk);
+      rst_n <= 1'b1;
+
+      // The job in flight and every result not yet taken are gone
+      jobs_checked = jobs_transferred;
+      release_count = decoded_jobs;
+      macro_busy[0] = 1'b0;
+      macro_busy[1] = 1'b0;
+      reset_done = 1'b1;
+    end
+  end
+
   // Fill a staging macro through its port, driving between clock edges
   task automatic fill(input int macro_index, input logic [63:0] words [128], input int count);
     for (int word = 0; word < count; word++) begin
@@ -178,6 +232,7 @@ module scid_scl_decoder_tb;
     fill_data = 64'd0;
     decode_macro = 1'b1;
     jobs_sent = 0;
+    decoded_jobs = 0;
     jobs_transferred = 0;
     jobs_checked = 0;
     errors = 0;
@@ -214,10 +269,16 @@ module scid_scl_decoder_tb;
         end
       end
 
-      // Wait for a free staging macro and fill it
-      macro_index = jobs_sent % 2;
+      // Keep the staging writes clear of the reset
+      if (reset_job >= 0 && jobs_sent == reset_job + 1) begin
+        wait (reset_done);
+        @(negedge clk);
+      end
+
+      // Wait for a free staging macro and fill it; a skipped job takes none
+      macro_index = decoded_jobs % 2;
       timeout = 0;
-      while (macro_busy[macro_index]) begin
+      while (!skip && macro_busy[macro_index]) begin
         @(negedge clk);
         timeout++;
         if (timeout > 100000) begin
@@ -226,6 +287,7 @@ module scid_scl_decoder_tb;
       end
       if (!skip) begin
         fill(macro_index, words, (1 << log2n) / 8);
+        decoded_jobs++;
       end
 
       expected_data[jobs_sent] = payload;
@@ -251,7 +313,7 @@ module scid_scl_decoder_tb;
     $fclose(file);
 
     timeout = 0;
-    while (jobs_checked < jobs_sent && timeout < 200000) begin
+    while ((jobs_checked < jobs_sent || (reset_job >= 0 && !reset_done)) && timeout < 200000) begin
       @(negedge clk);
       timeout++;
     end
@@ -260,8 +322,8 @@ module scid_scl_decoder_tb;
       $display("FAIL %0d of %0d results returned", jobs_checked, jobs_sent);
       errors++;
     end
-    if (release_count != jobs_sent) begin
-      $display("FAIL %0d staging releases for %0d jobs", release_count, jobs_sent);
+    if (release_count != decoded_jobs) begin
+      $display("FAIL %0d staging releases for %0d decoded jobs", release_count, decoded_jobs);
       errors++;
     end
     if (worst_cycles > 0) begin

@@ -30,5 +30,14 @@ for size in $sizes; do
   "$build/obj_$size/scid_scl_decoder_tb" +vectors="$build/vectors_$size.txt" +ready=70 \
     | tee "$build/run_$size.log"
   grep -q " 0 failed" "$build/run_$size.log" || { echo "decoder L=$size: FAILED"; exit 1; }
+
+  # Reset in the root steps, in the tree walk and near the result
+  for delay in 20 700 1490; do
+    echo "decoder L=$size: reset $delay cycles into job 1"
+    "$build/obj_$size/scid_scl_decoder_tb" +vectors="$build/vectors_$size.txt" +ready=60 \
+      +reset_job=1 +reset_delay=$delay > "$build/reset_${size}_$delay.log"
+    grep -q " 0 failed" "$build/reset_${size}_$delay.log" || {
+      tail -5 "$build/reset_${size}_$delay.log"; echo "decoder L=$size: reset run FAILED"; exit 1; }
+  done
   echo "decoder L=$size: passed"
 done
