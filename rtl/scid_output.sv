@@ -75,7 +75,10 @@ module scid_output #(
   logic [15:0] hold_status;
 
   assign finish_busy = state != IDLE;
-  assign push = (state == PUSH) && !best_valid && !hold_valid;
+  assign push = (state == PUSH) && !hold_valid;
+
+  // The paths hold still until the result is queued, so push straight from them
+  assign result_data = best_valid ? payload[best_index] : 64'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,7 +90,6 @@ module scid_output #(
         IDLE: begin
           if (finish) begin
             result_status <= finish_status;
-            result_data <= 64'd0;
             scan_index <= 4'd0;
             best_valid <= 1'b0;
             state <= finish_skip ? PUSH : SCAN;
@@ -108,16 +110,13 @@ module scid_output #(
           end
           if (scan_index + 4'd1 == active_paths) begin
             state <= PUSH;
+            result_status[0] <= (best_valid && best_pass) || pass;
           end else begin
             scan_index <= scan_index + 4'd1;
           end
         end
         PUSH: begin
-          if (best_valid) begin
-            result_data <= payload[best_index];
-            result_status[0] <= best_pass;
-            best_valid <= 1'b0;
-          end else if (push) begin
+          if (push) begin
             state <= IDLE;
           end
         end

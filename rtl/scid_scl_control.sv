@@ -47,10 +47,7 @@ module scid_scl_control #(
 
   // f/g step
   output logic          compute,
-  output logic          compute_g,
-  output logic          compute_small,
-  output logic [1:0]    compute_half,
-  output logic          compute_bypass,
+  output logic [7*LIST_SIZE-1:0] compute_mode,
   output logic [3:0]    store_stage,
   output logic          compute_spec,
   output logic          spec_capture,
@@ -639,10 +636,13 @@ module scid_scl_control #(
       end
     end
     if (next_compute) begin
-      compute_g <= compute_step.g;
-      compute_small <= compute_step.stage <= 4'd4;
-      compute_half <= 2'(compute_step.stage - 4'd1);
-      compute_bypass <= compute_step.stage >= 4'd2 && compute_step.stage <= 4'd5;
+      // One copy of the lane controls per path, to keep their fan-out local
+      for (int path = 0; path < LIST_SIZE; path++) begin
+        compute_mode[7 * path] <= compute_step.g;
+        compute_mode[7 * path + 1] <= compute_step.stage <= 4'd4;
+        compute_mode[7 * path + 2 +: 4] <= 4'(1 << (compute_step.stage - 4'd1));
+        compute_mode[7 * path + 6] <= compute_step.stage >= 4'd2 && compute_step.stage <= 4'd5;
+      end
       store_stage <= (compute_step.stage >= 4'd2 && compute_step.stage <= 4'd5) ?
                      4'(1 << (compute_step.stage - 4'd2)) : 4'd0;
       own_stage <= compute_step.stage - 4'd1;

@@ -46,10 +46,7 @@ module scid_scl_decoder #(
   logic [4:0]    ps_write;
   logic [4:0]    ps_rotate;
   logic          compute;
-  logic          compute_g;
-  logic          compute_small;
-  logic [1:0]    compute_half;
-  logic          compute_bypass;
+  logic [7*LIST_SIZE-1:0] compute_mode;
   logic [3:0]    store_stage;
   logic          compute_spec;
   logic          spec_capture;
@@ -127,10 +124,7 @@ module scid_scl_decoder #(
     .ps_write         (ps_write),
     .ps_rotate        (ps_rotate),
     .compute          (compute),
-    .compute_g        (compute_g),
-    .compute_small    (compute_small),
-    .compute_half     (compute_half),
-    .compute_bypass   (compute_bypass),
+    .compute_mode     (compute_mode),
     .store_stage      (store_stage),
     .compute_spec     (compute_spec),
     .spec_capture     (spec_capture),
@@ -181,10 +175,7 @@ module scid_scl_decoder #(
       .ps_rotate          (ps_rotate),
       .ps_heads           (ps_heads[80 * path +: 80]),
       .compute            (compute),
-      .compute_g          (compute_g),
-      .compute_small      (compute_small),
-      .compute_half       (compute_half),
-      .compute_bypass     (compute_bypass),
+      .compute_mode       (compute_mode[7 * path +: 7]),
       .store_stage        (store_stage),
       .compute_spec       (compute_spec),
       .spec_capture       (spec_capture),

@@ -24,10 +24,7 @@ module scid_scl_path (
 
   // f/g step
   input  logic         compute,
-  input  logic         compute_g,
-  input  logic         compute_small,
-  input  logic [1:0]   compute_half,
-  input  logic         compute_bypass,
+  input  logic [6:0]   compute_mode,
   input  logic [3:0]   store_stage,
   input  logic         compute_spec,
   input  logic         spec_capture,
@@ -117,6 +114,16 @@ module scid_scl_path (
   logic a_high_clk;
   logic load_bypass;
 
+  // Lane controls: g, small node, half size one-hot, load A from the result
+  logic       compute_g;
+  logic       compute_small;
+  logic [3:0] compute_half;
+  logic       compute_bypass;
+
+  assign compute_g = compute_mode[0];
+  assign compute_small = compute_mode[1];
+  assign compute_half = compute_mode[5:2];
+  assign compute_bypass = compute_mode[6];
   assign load_bypass = compute & compute_bypass;
   assign a_low_enable = load_a | staging_load[0] | load_bypass;
   assign a_high_enable = load_a | staging_load[1] | load_bypass;
@@ -209,7 +216,10 @@ module scid_scl_path (
       upper = operand_a[8 * lane +: 8];
       lower = operand_b[8 * lane +: 8];
       if (compute_small) begin
-        lower = operand_a[8 * ((lane + (1 << compute_half)) % 16) +: 8];
+        lower = ({8{compute_half[0]}} & operand_a[8 * ((lane + 1) % 16) +: 8]) |
+                ({8{compute_half[1]}} & operand_a[8 * ((lane + 2) % 16) +: 8]) |
+                ({8{compute_half[2]}} & operand_a[8 * ((lane + 4) % 16) +: 8]) |
+                ({8{compute_half[3]}} & operand_a[8 * ((lane + 8) % 16) +: 8]);
       end
       fg_out[8 * lane +: 8] = compute_g ? g_lane(upper, lower, b_bits[lane]) : f_lane(upper, lower);
     end
