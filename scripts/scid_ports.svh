@@ -1,0 +1,37 @@
+// Ports of scid, idle
+
+  logic        core_clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic        llr_valid = 1'b0;
+  logic        llr_ready;
+  logic [47:0] llr_data = '0;
+  logic        llr_last = 1'b0;
+  logic        desc_valid = 1'b0;
+  logic        desc_ready;
+  logic [63:0] desc_data = '0;
+  logic        res_valid;
+  logic        res_ready = 1'b1;
+  logic [63:0] res_data;
+  logic [15:0] res_status;
+  logic        axil_awvalid = 1'b0;
+  logic        axil_awready;
+  logic [11:0] axil_awaddr = '0;
+  logic        axil_wvalid = 1'b0;
+  logic        axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0]  axil_wstrb = '0;
+  logic        axil_bvalid;
+  logic        axil_bready = 1'b1;
+  logic [1:0]  axil_bresp;
+  logic        axil_arvalid = 1'b0;
+  logic        axil_arready;
+  logic [11:0] axil_araddr = '0;
+  logic        axil_rvalid;
+  logic        axil_rready = 1'b1;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;

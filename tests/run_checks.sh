@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# Bad-input runs of the project's own checks
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=${CHECKS_BUILD:-$root/build/checks/cases}
+cases=tests/cases
+mkdir -p "$work"
+
+# Take the kit views from the platform
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+export PLATFORM_DIR=$platform
+export CHECK_LEFS="$platform/lef/asap7_tech_1x_201209.lef
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram7_128x64.lef"
+libs=()
+for group in SEQ_LVT SEQ_SLVT INVBUF_LVT INVBUF_SLVT SIMPLE_LVT SIMPLE_SLVT AO_LVT AO_SLVT OA_LVT OA_SLVT; do
+  libs+=("$platform"/lib/NLDM/asap7sc7p5t_${group}_SS_nldm_*.lib*)
+done
+export CHECK_LIBS="${libs[*]}"
+
+# Take the layout command from the tools' make include
+layout=${CHECK_LAYOUT:-$(make --no-print-directory -s -f tools/checks.mk print-CHECK_LAYOUT)}
+if [[ -z $layout ]]; then
+  echo "run_checks: tools/checks.mk gives no layout command" >&2
+  exit 2
+fi
+
+failed=0
+runs=0
+
+# Run one check and compare its exit code and verdict with the expected ones
+# A bad input must end with exit code 1 and the expected FAIL line, so a
+# crash or an input that cannot be read never counts as the expected miss.
+expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  local log="$work/$name.log"
+  local status=0
+  runs=$((runs + 1))
+  "$@" > "$log" 2>&1 || status=$?
+  local figures
+  figures=$(grep -E '^FIGURE ' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+  if [[ $status -eq $code ]] && grep -qE "$pattern" "$log"; then
+    if [[ $code -eq 0 ]]; then
+      echo "run_checks: $name passes, as it must: $figures"
+    else
+      echo "run_checks: $name fails, as it must: $(grep -E "$pattern" "$log" | head -1)"
+    fi
+  else
+    echo "run_checks: $name ended with code $status, where $code and /$pattern/ were expected, see $log"
+    grep -E '^(FAIL|PASS)' "$log" | head -5 | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Check that the generated cases match their writers
+generated="$work/generated"
+rm -rf "$generated"
+mkdir -p "$generated"
+python3 $cases/make_clock_skew_case.py "$generated"
+python3 $cases/make_scan_cases.py "$generated"
+for path in "$generated"/*; do
+  runs=$((runs + 1))
+  if cmp -s "$path" "$cases/$(basename "$path")"; then
+    echo "run_checks: $cases/$(basename "$path") matches its writer"
+  else
+    echo "run_checks: $cases/$(basename "$path") differs from what its writer gives"
+    failed=$((failed + 1))
+  fi
+done
+
+# Layout checks
+expect dfm_reserved_tracks 1 '^FAIL: 5\.070 um of signal and clock metal on reserved' \
+  env CHECK_DEF=$cases/dfm_reserved_tracks_bad.def $layout scripts/dfm_reserved_tracks.tcl
+expect dfm_padding 1 '^FAIL: 2 cells lack' \
+  env CHECK_DEF=$cases/dfm_padding_bad.def $layout scripts/dfm_padding.tcl
+expect dfm_clock_trunk 1 '^FAIL: 3\.880 um of clock trunk wire off M6 and M7' \
+  env CHECK_DEF=$cases/dfm_clock_trunk_bad.def CHECK_CLOCK_PORTS=core_clk $layout scripts/dfm_clock_trunk.tcl
+expect clock_skew 1 '^FAIL: core_clk insertion delay 4[0-9][0-9]\.[0-9] ps' \
+  env CHECK_DEF=$cases/clock_skew_bad.def CHECK_SDC=$cases/clock_skew_bad.sdc CHECK_SPEF=$cases/clock_skew_bad.spef \
+  $layout scripts/clock_skew.tcl
+
+# Netlist and DEF checks
+expect vt_share 1 '^FAIL: SLVT share 37\.50% of 8 cells' \
+  python3 scripts/vt_share.py --def $cases/vt_share_bad.def
+expect outline 1 '^FAIL: aspect 1\.0000' \
+  python3 scripts/outline.py --def $cases/outline_bad.def --netlist $cases/outline_bad.v
+
+# Simulations
+expect xprop_reset_rtl 1 '^FAIL: rtl run, 1 of 8 control outputs unknown' \
+  python3 scripts/xprop_reset.py --rtl $cases/xprop_unreset_valid.sv --work "$work/xprop_rtl"
+expect xprop_reset_netlist 1 '^FAIL: netlist run, 1 of 8 control outputs unknown' \
+  python3 scripts/xprop_reset.py --netlist $cases/xprop_unreset_valid.v --work "$work/xprop_netlist"
+expect scan_shift_good 0 '^PASS: shift simulation: all 16 chains shift' \
+  python3 scripts/scan_shift.py --netlist $cases/scan_chains.v --work "$work/scan_good"
+expect scan_shift_loop 1 '^FAIL: 15 of 16 chains run from scan_in to scan_out' \
+  python3 scripts/scan_shift.py --netlist $cases/scan_chains_loop.v --work "$work/scan_loop"
+expect scan_shift_no_enable 1 '^FAIL: shift simulation: 1 of 16 chains do not shift' \
+  python3 scripts/scan_shift.py --netlist $cases/scan_chains_no_enable.v --work "$work/scan_no_enable"
+
+echo "run_checks: $((runs - failed)) of $runs as expected, logs in $work"
+(( failed == 0 ))
