@@ -30,6 +30,7 @@ module scid_output #(
 );
 
   localparam logic [23:0] CRC_POLY = 24'hB2B117;
+  localparam int INDEX_BITS = $clog2(LIST_SIZE);
 
   logic [23:0] crc [LIST_SIZE];
   logic [63:0] payload [LIST_SIZE];
@@ -43,10 +44,10 @@ module scid_output #(
       end
     end else if (apply) begin
       for (int path = 0; path < LIST_SIZE; path++) begin
-        logic [2:0] parent;
+        logic [INDEX_BITS-1:0] parent;
         logic [23:0] parent_crc;
         logic [63:0] parent_payload;
-        parent = apply_parent[3 * path +: 3];
+        parent = apply_parent[3 * path +: INDEX_BITS];
         parent_crc = crc[parent];
         parent_payload = payload[parent];
         crc[path] <= {parent_crc[22:0], 1'b0} ^ ((parent_crc[23] ^ apply_bit[path]) ? CRC_POLY : 24'd0);
@@ -63,7 +64,7 @@ module scid_output #(
 
   state_t state;
   logic [3:0] scan_index;
-  logic [2:0] best_index;
+  logic [INDEX_BITS-1:0] best_index;
   logic best_pass;
   logic [11:0] best_metric;
   logic best_valid;
@@ -96,10 +97,10 @@ module scid_output #(
           end
         end
         SCAN: begin
-          logic [2:0] index;
+          logic [INDEX_BITS-1:0] index;
           logic pass;
           logic [11:0] path_metric;
-          index = scan_index[2:0];
+          index = scan_index[INDEX_BITS-1:0];
           pass = crc[index] == 24'd0;
           path_metric = metrics[12 * index +: 12];
           if (!best_valid || (pass && !best_pass) || ((pass == best_pass) && (path_metric < best_metric))) begin

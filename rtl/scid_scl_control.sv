@@ -525,14 +525,17 @@ module scid_scl_control #(
   end
 
   // Find the step behind each event of the next cycle
+  // Each event reads only some fields of its step.
   logic  next_compute;
-  step_t compute_step;
   logic  next_b;
-  step_t b_step;
   logic  next_load_a;
   logic  next_load_b;
   logic  next_read_ps;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t compute_step;
+  step_t b_step;
   step_t load_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     next_compute = 1'b0;
@@ -723,8 +726,10 @@ module scid_scl_control #(
   logic [5:0] read_base;
   logic [5:0] read_half;
   logic [5:0] write_base;
-  step_t      write_step;
   logic       next_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      write_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     next_write = 1'b0;

@@ -32,7 +32,9 @@ module scid_scl_crossbar #(
   output logic [8*LIST_SIZE-1:0]      spec_selected
 );
 
-  logic [2:0] pointer [LIST_SIZE][10];
+  localparam int INDEX_BITS = $clog2(LIST_SIZE);
+
+  logic [INDEX_BITS-1:0] pointer [LIST_SIZE][10];
   logic [127:0] slot_data [LIST_SIZE];
 
   // Convert channel LLRs to sign and magnitude
@@ -49,16 +51,16 @@ module scid_scl_crossbar #(
     if (!rst_n) begin
       for (int path = 0; path < LIST_SIZE; path++) begin
         for (int stage = 0; stage < 10; stage++) begin
-          pointer[path][stage] <= 3'(path);
+          pointer[path][stage] <= INDEX_BITS'(path);
         end
       end
     end else if (apply) begin
       for (int path = 0; path < LIST_SIZE; path++) begin
-        pointer[path] <= pointer[apply_parent[3 * path +: 3]];
+        pointer[path] <= pointer[apply_parent[3 * path +: INDEX_BITS]];
       end
     end else if (own_strobe) begin
       for (int path = 0; path < LIST_SIZE; path++) begin
-        pointer[path][own_stage] <= 3'(path);
+        pointer[path][own_stage] <= INDEX_BITS'(path);
       end
     end
   end
@@ -81,13 +83,13 @@ module scid_scl_crossbar #(
   always_comb begin
     for (int path = 0; path < LIST_SIZE; path++) begin
       for (int group = 0; group < 8; group++) begin
-        logic [2:0] slot;
+        logic [INDEX_BITS-1:0] slot;
         slot = (read_ps && group < 5) ? pointer[path][group + 4] : pointer[path][read_stage];
         operands[128 * path + 16 * group +: 16] = read_staging ? staging_word[16 * (group % 4) +: 16] :
                                                   slot_data[slot][16 * group +: 16];
       end
-      parent_partial_sums[16 * path +: 16] = partial_sums[16 * apply_parent[3 * path +: 3] +: 16];
-      spec_selected[8 * path +: 8] = spec_values[16 * apply_parent[3 * path +: 3] + 8 * apply_bit[path] +: 8];
+      parent_partial_sums[16 * path +: 16] = partial_sums[16 * apply_parent[3 * path +: INDEX_BITS] +: 16];
+      spec_selected[8 * path +: 8] = spec_values[16 * apply_parent[3 * path +: INDEX_BITS] + 8 * apply_bit[path] +: 8];
     end
   end
 
