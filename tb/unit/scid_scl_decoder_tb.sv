@@ -64,6 +64,7 @@ module scid_scl_decoder_tb;
   logic [15:0] expected_status [MAX_JOBS];
   int          expected_n [MAX_JOBS];
   int          expected_k [MAX_JOBS];
+  bit          expected_timed [MAX_JOBS];
   int          transfer_cycle [MAX_JOBS];
   int          jobs_sent;
   int          jobs_checked;
@@ -112,7 +113,8 @@ module scid_scl_decoder_tb;
         $display("job %0d: N=%0d K=%0d passed, %0d cycles from transfer to result", jobs_checked,
                  expected_n[jobs_checked], expected_k[jobs_checked], latency);
       end
-      if (expected_n[jobs_checked] == 1024 && expected_k[jobs_checked] == 88 && latency > worst_cycles) begin
+      if (expected_timed[jobs_checked] && expected_n[jobs_checked] == 1024 && expected_k[jobs_checked] == 88 &&
+          latency > worst_cycles) begin
         worst_cycles = latency;
       end
       jobs_checked++;
@@ -216,6 +218,7 @@ module scid_scl_decoder_tb;
     logic [1023:0] frozen;
     logic [63:0] words [128];
     int timeout;
+    int timed;
 
     scan_en = 1'b0;
     rst_n = 1'b0;
@@ -258,7 +261,7 @@ module scid_scl_decoder_tb;
     rst_n <= 1'b1;
     @(negedge clk);
 
-    while ($fscanf(file, "job %d %d %d %h %d %h\n", log2n, a, skip, status, pass_flag, payload) == 6) begin
+    while ($fscanf(file, "job %d %d %d %h %d %h %d\n", log2n, a, skip, status, pass_flag, payload, timed) == 7) begin
       int macro_index;
       if ($fscanf(file, "%h\n", frozen) != 1) begin
         $fatal(1, "bad frozen mask in job %0d", jobs_sent);
@@ -294,6 +297,7 @@ module scid_scl_decoder_tb;
       expected_status[jobs_sent] = status | 16'(pass_flag);
       expected_n[jobs_sent] = 1 << log2n;
       expected_k[jobs_sent] = a + 24;
+      expected_timed[jobs_sent] = timed != 0;
 
       // Hand over the job and hold it until the transfer
       job_macro[jobs_sent] = 1'(macro_index);
