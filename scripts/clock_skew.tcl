@@ -58,6 +58,10 @@ if {[info exists env(CHECK_SPEF)] && [string trim $env(CHECK_SPEF)] ne ""} {
   }
   close [file tempfile spef clock_skew.spef]
   note "extracting parasitics with $rules into $spef"
+
+  # Take the layer resistances from the platform, because the technology
+  # LEF gives none.
+  source [file join [input_file PLATFORM_DIR] setRC.tcl]
   define_process_corner -ext_model_index 0 X
   if {[catch {
     extract_parasitics -ext_model_file $rules
