@@ -92,34 +92,24 @@ proc finish {} {
   exit 0
 }
 
-# Return the layer boxes of a wire shape, in block coordinates
-# A segment gives its own box and a via gives one box per layer. Every box
-# is {layer x0 y0 x1 y1 kind}, with kind segment or via.
-proc shape_boxes {shape} {
-  if {![$shape isVia]} {
-    return [list [list [[$shape getTechLayer] getName] \
-      [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] segment]]
-  }
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
-  }
-  if {$via eq "NULL"} {
-    cannot_run "a via shape at [$shape getViaXY] has no via definition"
-  }
-  lassign [$shape getViaXY] x y
+# Return the layer boxes of a via placed at x y
+proc via_boxes {via x y layers} {
   set boxes {}
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+    set layer_name [$layer getName]
+    if {[llength $layers] && $layer_name ni $layers} continue
+    lappend boxes [list $layer_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
   }
   return $boxes
 }
 
-# Return every metal box of a net, from its routed wire and special wires
-proc net_boxes {net} {
+# Return the metal boxes of a net, from its routed wire and special wires
+# Every box is {layer x0 y0 x1 y1 kind}, with kind segment or via, in block
+# coordinates. A list of layers keeps only the boxes on those.
+proc net_boxes {net {layers {}}} {
   set boxes {}
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -127,7 +117,20 @@ proc net_boxes {net} {
     set shape [odb::dbShape]
     $iterator begin $wire
     while {[$iterator next $shape]} {
-      lappend boxes {*}[shape_boxes $shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {$via eq "NULL"} {
+          cannot_run "a via of net [$net getName] at [$shape getViaXY] has no definition"
+        }
+        lappend boxes {*}[via_boxes $via {*}[$shape getViaXY] $layers]
+      } else {
+        set layer_name [[$shape getTechLayer] getName]
+        if {[llength $layers] && $layer_name ni $layers} continue
+        lappend boxes [list $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] segment]
+      }
     }
   }
   foreach swire [$net getSWires] {
@@ -137,15 +140,11 @@ proc net_boxes {net} {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        lassign [$box getViaXY] x y
-        foreach via_box [$via getBoxes] {
-          set layer [$via_box getTechLayer]
-          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-          lappend boxes [list [$layer getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] via]
-        }
+        lappend boxes {*}[via_boxes $via {*}[$box getViaXY] $layers]
       } else {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] segment]
+        set layer_name [[$box getTechLayer] getName]
+        if {[llength $layers] && $layer_name ni $layers} continue
+        lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] segment]
       }
     }
   }

@@ -62,7 +62,7 @@ foreach net [$block getNets] {
     continue
   }
   incr routed_nets
-  foreach box [net_boxes $net] {
+  foreach box [net_boxes $net $reserved_layers] {
     lassign $box layer_name x0 y0 x1 y1
     if {![dict exists $reserved $layer_name]} continue
     lassign [dict get $reserved $layer_name] horizontal first pitch count reach
