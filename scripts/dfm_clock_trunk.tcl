@@ -20,14 +20,17 @@ set landing_limit [expr {round($landing_limit_um * [$block getDefUnits])}]
 if {[info exists env(CHECK_CLOCK_PORTS)] && [string trim $env(CHECK_CLOCK_PORTS)] ne ""} {
   set clock_ports $env(CHECK_CLOCK_PORTS)
 } else {
-  package require json
-  if {[catch {
-    set channel [open design.json]
-    set design [json::json2dict [read $channel]]
+  set clock_ports {}
+  if {![catch {open design.json} channel]} {
+    set design [read $channel]
     close $channel
-    set clock_ports [lmap clock [dict get $design clocks] {dict get $clock port}]
-  } message]} {
-    cannot_run "no CHECK_CLOCK_PORTS, and design.json gives no clocks: $message"
+    if {[regexp {"clocks"\s*:\s*\[([^]]*)\]} $design -> clocks]} {
+      set clock_ports [regexp -all -inline -- {"port"\s*:\s*"([^"]+)"} $clocks]
+      set clock_ports [lmap {match port} $clock_ports {set port}]
+    }
+  }
+  if {[llength $clock_ports] == 0} {
+    cannot_run "no CHECK_CLOCK_PORTS, and design.json in [pwd] names no clock port"
   }
 }
 
