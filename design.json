@@ -51,7 +51,8 @@
       "+test=axi",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=metric"
+      "+test=metric",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",

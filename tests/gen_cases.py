@@ -354,6 +354,24 @@ def find_e(a, n, mode, not_multiple_of_8=True, low=None):
     return None
 
 
+def codes_of(n, mode, e_limit=None):
+    """Every (A, E) with mother code length n and the given mode, E up to e_limit."""
+    found = []
+    for a in range(2, 65):
+        for e in range(a + code.CRC_BITS, min(8192, e_limit or 2 * n) + 1):
+            _, length, _, chosen = code.code_params(e, a)
+            if length == n and chosen == mode:
+                found.append((a, e))
+    return found
+
+
+def spread(items, count):
+    """Up to count items picked evenly from a list."""
+    if len(items) <= count:
+        return list(items)
+    return [items[round(index * (len(items) - 1) / (count - 1))] for index in range(count)]
+
+
 # Runs
 
 def case_workload(case):
@@ -547,6 +565,16 @@ def case_rates(case):
         tb = TransportBlock(case, a)
         case.transmit(tb, number, number % 32, e, amplitude=3, sigma=6, expect={"count": 1},
                       reserved=number % 2 == 1)
+
+    # Spread of puncturing and shortening lengths, each job with another N or E than the last
+    case.note("E sweep")
+    slot = 100
+    for n in (32, 64, 128, 256, 512):
+        for mode in (code.MODE_PUNCTURE, code.MODE_SHORTEN):
+            choices = [(a, e) for a, e in codes_of(n, mode) if e % 8]
+            for a, e in spread(sorted(choices, key=lambda pair: (pair[1], pair[0])), 4):
+                case.transmit(TransportBlock(case, a), slot, slot % 32, e, amplitude=8, sigma=5)
+                slot += 1
     case.wait_results()
     case.read(block.ADDRESS_DECODED)
     case.read(block.ADDRESS_CRC_FAIL)
@@ -675,6 +703,33 @@ def case_tracker(case):
     case.transmit(fourth, 110, 5, e, index=1, resv1=(4, 9), expect={"entry": 1, "count": 2})
     case.transmit(third, 120, 6, e, index=2, expect={"entry": 0, "count": 3})
     case.transmit(fourth, 114, 9, e, index=2, expect={"entry": 1, "count": 3})
+
+    # Remaining reservations that differ only by subchannel
+    case.note("S4 subch")
+    fifth = tb()
+    sixth = tb()
+    case.transmit(fifth, 300, 1, e, index=0, initial=True, resv1=(5, 10), resv2=(9, 7), expect={"entry": 0})
+    case.transmit(sixth, 301, 2, e, index=0, initial=True, resv1=(4, 10), resv2=(8, 8), expect={"entry": 1})
+    case.transmit(tb(), 305, 10, e, index=1, resv1=(4, 9), expect={"entry_valid": 0})
+    case.transmit(sixth, 305, 10, e, index=1, resv1=(4, 8), expect={"entry": 1, "count": 2})
+    case.transmit(fifth, 305, 10, e, index=1, resv1=(4, 7), expect={"entry": 0, "count": 2})
+    case.transmit(fifth, 309, 7, e, index=2, expect={"entry": 0, "count": 3})
+    case.transmit(sixth, 309, 8, e, index=2, expect={"entry": 1, "count": 3})
+
+    # Two own reservations never equal one remaining reservation
+    case.note("S4 two")
+    seventh = tb()
+    eighth = tb()
+    case.transmit(seventh, 320, 3, e, index=0, initial=True, resv1=(4, 11), resv2=(8, 12), expect={"entry": 0})
+    case.transmit(eighth, 321, 4, e, index=0, initial=True, resv1=(3, 11), resv2=(6, 13), expect={"entry": 1})
+    case.transmit(tb(), 324, 11, e, index=1, resv1=(4, 12), resv2=(6, 14), expect={"entry_valid": 0})
+    case.transmit(tb(), 324, 11, e, index=1, resv1=(6, 14), resv2=(4, 12), expect={"entry_valid": 0})
+    case.transmit(seventh, 324, 11, e, index=1, resv1=(4, 12), expect={"entry": 0, "count": 2})
+    case.transmit(eighth, 324, 11, e, index=1, resv1=(3, 13), expect={"entry": 1, "count": 2})
+    case.transmit(seventh, 328, 12, e, index=2, expect={"entry": 0, "count": 3})
+    case.transmit(eighth, 327, 13, e, index=2, expect={"entry": 1, "count": 3})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
 
     # Equal remaining reservations: decoded alone, both entries kept
     twin_a = tb()
@@ -1110,6 +1165,69 @@ def case_metric(case):
     case.end()
 
 
+def case_buffers(case):
+    """Every soft-buffer entry combined with varied codes and read back through the window."""
+    case.watchdog(600)
+    case.res_ready(ALWAYS)
+    case.axi_ready(ALWAYS)
+    modes = (code.MODE_REPEAT, code.MODE_PUNCTURE, code.MODE_SHORTEN)
+    lengths = (32, 64, 128, 256, 64, 128, 32, 512, 128, 64, 256, 32, 1024, 64, 128, 256)
+
+    # Open every entry, back to back
+    case.note("open all")
+    plans = []
+    for entry, n in enumerate(lengths):
+        choices = []
+        for mode in modes[entry % 3:] + modes[:entry % 3]:
+            choices = codes_of(n, mode, e_limit=min(8192, 3 * n))
+            if choices:
+                break
+        a, e = choices[int(case.random.integers(0, len(choices)))]
+        tb = TransportBlock(case, a)
+        slot = 40 + entry
+        case.transmit(tb, slot, entry, e, index=0, initial=True, resv1=(3, entry), resv2=(6, entry),
+                      amplitude=4, sigma=6, expect={"entry": entry})
+        plans.append((tb, n, a, e, slot))
+    case.wait_results()
+    for entry in range(16):
+        case.write(block.ADDRESS_SB_ENTRY, entry)
+        for word in (0, lengths[entry] // 4 - 1):
+            case.read(window_address(word))
+
+    # Combine into every entry with every RV difference
+    case.note("combine all")
+    for entry, (tb, n, a, e, slot) in enumerate(plans):
+        # Another E above N where there is one, which still combines
+        other = e
+        if e >= n:
+            longer = [length for width, length in codes_of(n, code.MODE_REPEAT, e_limit=min(8192, 3 * n))
+                      if width == a and length != e]
+            if longer:
+                other = longer[int(case.random.integers(0, len(longer)))]
+        if entry % 3 == 0:
+            case.transmit(tb, slot + 3, entry, other, index=1, resv1=(3, entry), amplitude=1, sigma=7,
+                          expect={"entry": entry, "count": 2})
+        else:
+            case.transmit(tb, slot + 6, entry, other, index=2, amplitude=1, sigma=7,
+                          expect={"entry": entry, "count": 2})
+    for entry, (tb, n, a, e, slot) in enumerate(plans):
+        if entry % 3 == 0:
+            case.transmit(tb, slot + 6, entry, e, index=2, amplitude=1, sigma=7,
+                          expect={"entry": entry, "count": 3})
+    case.wait_results()
+
+    # Combined LLRs of every entry
+    case.note("read all")
+    for entry in range(16):
+        case.write(block.ADDRESS_SB_ENTRY, entry)
+        words = lengths[entry] // 4
+        for word in spread(list(range(words)), 16):
+            case.read(window_address(word))
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+    case.end()
+
+
 CASES = {
     "workload": (case_workload, 11),
     "redecode": (case_redecode, 12),
@@ -1122,6 +1240,7 @@ CASES = {
     "core_reset": (case_core_reset, 19),
     "axi_reset": (case_axi_reset, 20),
     "metric": (case_metric, 21),
+    "buffers": (case_buffers, 22),
 }
 
 

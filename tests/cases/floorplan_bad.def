@@ -24,7 +24,7 @@ COMPONENTS 17 ;
 - st1 fakeram7_128x64 + FIXED ( 10000 142000 ) FN ;
 - plain_register DFFHQNx1_ASAP7_75t_L + PLACED ( 150012 197640 ) N ;
 - adder_a FAx1_ASAP7_75t_L + PLACED ( 160002 197640 ) N ;
-- adder_b FAx1_ASAP7_75t_L + PLACED ( 160866 197640 ) N ;
+- adder_b FAx1_ASAP7_75t_L + PLACED ( 160758 197640 ) N ;
 END COMPONENTS
 PINS 6 ;
 - llr_valid + NET llr_valid + DIRECTION INPUT + USE SIGNAL
