@@ -137,15 +137,22 @@ module scid_scl_control #(
   // Rate-0 flags, level l holding the nodes of 2^l leaves
   logic [1023:0] level0;
   logic [1:0]    child_pair [10];
-  logic          frozen_clk;
   logic [3:0]    lookup_level;
   logic [9:0]    lookup_position;
   logic [1:0]    lookup_pair;
 
-  scid_clock_gate #(.DRIVE(5)) u_gate_frozen (.clk(clk), .enable(transfer), .scan_en(scan_en), .gated_clk(frozen_clk));
+  // Copy the mask at the transfer, one clock gate per 64 flags
+  for (genvar group = 0; group < 16; group++) begin : g_frozen
+    logic        group_clk;
+    logic [63:0] flags;
 
-  always_ff @(posedge frozen_clk) begin
-    level0 <= job_frozen;
+    scid_clock_gate #(.DRIVE(3)) u_gate (.clk(clk), .enable(transfer), .scan_en(scan_en), .gated_clk(group_clk));
+
+    always_ff @(posedge group_clk) begin
+      flags <= job_frozen[64 * group +: 64];
+    end
+
+    assign level0[64 * group +: 64] = flags;
   end
 
   // Levels 0 to 3 come from the 16 flags of the block around the node
@@ -305,7 +312,53 @@ module scid_scl_control #(
     end
   end
 
+  // Class and event offsets of the operation the walk emits
+  logic [2:0] emit_class;
+  logic [3:0] emit_compute_offset;
+  logic [3:0] emit_load_offset;
+  logic [3:0] emit_depend_offset;
+
+  always_comb begin
+    if (walk_stage == log2n) begin
+      emit_class = CLASS_ROOT;
+    end else if (walk_stage >= 4'd5) begin
+      emit_class = CLASS_MACRO;
+    end else if (walk_left) begin
+      emit_class = CLASS_BYPASS;
+    end else if (walk_stage == 4'd1 && !right_zero && !left_zero) begin
+      emit_class = CLASS_SPEC;
+    end else begin
+      emit_class = CLASS_XBAR;
+    end
+    case (emit_class)
+      CLASS_ROOT: begin
+        emit_compute_offset = 4'd7;
+        emit_load_offset = 4'd3;
+        emit_depend_offset = walk_left ? 4'd7 : 4'd5;
+      end
+      CLASS_MACRO: begin
+        emit_compute_offset = 4'd4;
+        emit_load_offset = walk_left ? 4'd2 : 4'd1;
+        emit_depend_offset = walk_left ? 4'd2 : 4'd1;
+      end
+      CLASS_XBAR: begin
+        emit_compute_offset = 4'd1;
+        emit_load_offset = 4'd0;
+        emit_depend_offset = 4'd0;
+      end
+      default: begin
+        emit_compute_offset = 4'd0;
+        emit_load_offset = 4'd0;
+        emit_depend_offset = 4'd0;
+      end
+    endcase
+  end
+
   // Operation handed from the walk to the step issue
+  logic [3:0] op_compute_offset;
+  logic [3:0] op_load_offset;
+  logic [3:0] op_depend_offset;
+  logic [3:0] op_parent_stage;
   logic [2:0] op_class;
   logic       op_g;
   logic [3:0] op_stage;
@@ -333,17 +386,11 @@ module scid_scl_control #(
       next_chunk <= 5'd0;
       op_g <= !walk_left;
       op_stage <= walk_stage;
-      if (walk_stage == log2n) begin
-        op_class <= CLASS_ROOT;
-      end else if (walk_stage >= 4'd5) begin
-        op_class <= CLASS_MACRO;
-      end else if (walk_left) begin
-        op_class <= CLASS_BYPASS;
-      end else if (walk_stage == 4'd1 && !right_zero && !left_zero) begin
-        op_class <= CLASS_SPEC;
-      end else begin
-        op_class <= CLASS_XBAR;
-      end
+      op_class <= emit_class;
+      op_compute_offset <= emit_compute_offset;
+      op_load_offset <= emit_load_offset;
+      op_depend_offset <= emit_depend_offset;
+      op_parent_stage <= walk_stage + 4'd1;
       op_last_chunk <= (walk_stage >= 4'd5) ? 5'((1 << (walk_stage - 4'd5)) - 1) : 5'd0;
       op_dest_macro <= walk_stage >= 4'd6 && !zero_child;
       op_short <= (walk_stage == log2n) ? walk_stage < 4'd8 : walk_stage < 4'd7;
@@ -365,30 +412,9 @@ module scid_scl_control #(
   logic [3:0] load_offset;
   logic [3:0] depend_offset;
 
-  always_comb begin
-    case (op_class)
-      CLASS_ROOT: begin
-        compute_offset = 4'd7;
-        load_offset = 4'd3;
-        depend_offset = op_g ? 4'd5 : 4'd7;
-      end
-      CLASS_MACRO: begin
-        compute_offset = 4'd4;
-        load_offset = op_g ? 4'd1 : 4'd2;
-        depend_offset = op_g ? 4'd1 : 4'd2;
-      end
-      CLASS_XBAR: begin
-        compute_offset = 4'd1;
-        load_offset = 4'd0;
-        depend_offset = 4'd0;
-      end
-      default: begin
-        compute_offset = 4'd0;
-        load_offset = 4'd0;
-        depend_offset = 4'd0;
-      end
-    endcase
-  end
+  assign compute_offset = op_compute_offset;
+  assign load_offset = op_load_offset;
+  assign depend_offset = op_depend_offset;
 
   // Issue checks against the steps in flight
   step_t      pipe [PIPE_DEPTH];
@@ -439,7 +465,7 @@ module scid_scl_control #(
     if (is_macro) begin
       for (int index = 0; index < PIPE_DEPTH; index++) begin
         if (pipe[index].valid && pipe[index].dest_macro && pipe[index].short_op &&
-            pipe[index].stage == op_stage + 4'd1 &&
+            pipe[index].stage == op_parent_stage &&
             (pipe[index].step_class == CLASS_ROOT || index < 5)) begin
           data_ok = 1'b0;
         end

@@ -174,28 +174,36 @@ module scid_scl_path (
   for (genvar level = 0; level < 5; level++) begin : g_ps
     localparam int CHUNKS = 1 << level;
     localparam int WIDTH = 16 * CHUNKS;
-    localparam int DRIVE = (WIDTH > 128) ? 5 : (WIDTH > 64) ? 4 : (WIDTH > 32) ? 3 : 2;
+    localparam int GROUPS = (WIDTH > 128) ? WIDTH / 128 : 1;
+    localparam int SLICE = WIDTH / GROUPS;
+    localparam int DRIVE = (SLICE > 64) ? 4 : (SLICE > 32) ? 3 : 2;
     logic [WIDTH-1:0] storage;
-    logic level_clk;
-
-    scid_clock_gate #(.DRIVE(DRIVE)) u_gate (
-      .clk(clk),
-      .enable(b_strobe & (ps_write[level] | ps_rotate[level])),
-      .scan_en(scan_en),
-      .gated_clk(level_clk)
-    );
+    logic [WIDTH-1:0] next_storage;
 
     // Shift one chunk towards the head, refill the tail
     if (CHUNKS == 1) begin : g_single
-      always_ff @(posedge level_clk) begin
-        if (ps_write[level]) begin
-          storage <= chain_value;
-        end
-      end
+      assign next_storage = chain_value;
     end else begin : g_multi
-      always_ff @(posedge level_clk) begin
-        storage <= {ps_write[level] ? chain_value : storage[15:0], storage[WIDTH-1:16]};
+      assign next_storage = {ps_write[level] ? chain_value : storage[15:0], storage[WIDTH-1:16]};
+    end
+
+    // Gate at most 128 flip-flops behind one cell
+    for (genvar group = 0; group < GROUPS; group++) begin : g_slice
+      logic             slice_clk;
+      logic [SLICE-1:0] slice;
+
+      scid_clock_gate #(.DRIVE(DRIVE)) u_gate (
+        .clk(clk),
+        .enable(b_strobe & (ps_write[level] | (CHUNKS > 1 && ps_rotate[level]))),
+        .scan_en(scan_en),
+        .gated_clk(slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        slice <= next_storage[SLICE * group +: SLICE];
       end
+
+      assign storage[SLICE * group +: SLICE] = slice;
     end
 
     assign ps_heads[16 * level +: 16] = storage[15:0];
