@@ -1,0 +1,2 @@
+# Aim repairs and reports at sign-off
+set_signoff_aim
