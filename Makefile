@@ -1,0 +1,144 @@
+# Marmolada-SCID build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD ?= build/flow
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Design
+TOP := scid
+RTL_FILES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+# Kit views, slow corner
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Cells that no step may use: fractional drives, flip-flops without a scan
+# twin, latches and the clock gates with duty-cycle control
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*
+
+# Environment of the layout scripts
+export FLOW_LEFS := $(KIT_LEFS)
+export FLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+export FLOW_DONT_USE := $(DONT_USE)
+export FLOW_BUILD := $(BUILD)
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_NETLIST := $(NETLIST)
+
+.PHONY: all synth floorplan scan power place picture check-floorplan check-floorplan-bad early clean-flow FORCE
+all: place
+
+# Refresh a stage's stamp when the content of its inputs changes
+# The stamp keeps its date while the hash stays the same, so a stage reruns
+# only when an input changed in content, whatever the file dates say.
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run one layout stage with its log
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log | { grep -E --line-buffered '^[a-z]+: ' || true; } ; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+FLOW_LIBRARY := flow/config.tcl flow/setup.tcl flow/query.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call refresh_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(TOOL_VERSIONS) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(NETLIST): $(BUILD)/synth.stamp
+	@mkdir -p $(@D) $(BUILD)/logs
+	@echo "flow: synthesis started"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DIR=$(@D) SYNTH_NETLIST=$@ \
+	$(SYNTHESIZE) 2>&1 | tee $(BUILD)/logs/synth.log | { grep -E --line-buffered '^[a-z]+: ' || true; } ; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+synth: $(NETLIST)
+
+# Floorplan, with macros, pins and taps
+$(BUILD)/floorplan.stamp: $(NETLIST) FORCE
+	$(call refresh_stamp,$< flow/floorplan.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run_stage,floorplan)
+floorplan: $(BUILD)/floorplan.odb
+
+# Scan flip-flops
+$(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call refresh_stamp,$< flow/scan.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run_stage,scan)
+scan: $(BUILD)/scan.odb
+
+# Power grid and reserved tracks
+$(BUILD)/power.stamp: $(BUILD)/scan.odb FORCE
+	$(call refresh_stamp,$< flow/power.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/power.odb: $(BUILD)/power.stamp
+	$(call run_stage,power)
+power: $(BUILD)/power.odb
+
+# Placement and repair
+$(BUILD)/placed.stamp: $(BUILD)/power.odb FORCE
+	$(call refresh_stamp,$< flow/place.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/placed.odb: $(BUILD)/placed.stamp
+	$(call run_stage,place)
+place: $(BUILD)/placed.odb
+
+# Layout picture
+PICTURE ?= runs/scid-placed.png
+picture: $(BUILD)/placed.odb
+	@echo "flow: picture of $(BUILD)/placed.def"
+	@PICTURE_DEF=$(BUILD)/placed.def PICTURE_FILE=$(PICTURE) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/picture.tcl 2>&1 | { grep -E '^[a-z]+: ' || true; }
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/placed.odb
+	@CHECK_START_DEF=$(BUILD)/floorplan.def CHECK_PLACED_DEF=$(BUILD)/placed.def \
+	$(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | { grep -E '^(PASS|FAIL|check): ' || true; }
+
+# The same check must fail on a floorplan that misses its targets
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/logs
+	@if CHECK_START_DEF=tests/cases/floorplan_bad.def CHECK_PLACED_DEF=tests/cases/floorplan_bad.def \
+	  FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	  $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check: the floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -E '^FAIL: ' $(BUILD)/logs/check_floorplan_bad.log
+	@echo "check: the floorplan check rejects the bad floorplan, as it must"
+
+# Early sign-off of the placed design
+early: $(BUILD)/placed.odb
+	signoff run signoff/scid.toml --early $(BUILD)/placed.def --out build/signoff-early
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,50 @@
+# Flow settings of scid
+
+# Setup
+set design_top scid
+set platform_dir $env(PLATFORM_DIR)
+set flow_threads 4
+set site_name asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+# An empty die size is taken from the netlist and the target utilization.
+# The outline is written here as {width height} at RTL freeze.
+set die_size {}
+set target_utilization 0.56
+set aspect_ratio 1.4
+set core_margin 2.16
+set macro_channel 5.0
+set macro_halo 1.0
+set front_end_share 0.40
+set output_share 0.08
+set tap_distance 25
+
+# Pins
+set edge_pins {
+  left   M4 {llr_* desc_*}
+  right  M4 {res_*}
+  top    M5 {axil_*}
+  bottom M5 {core_rst_n axi_rst_n scan_*}
+}
+set clock_pins {core_clk axi_clk}
+set clock_corner_span 6.0
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 5.12
+set mesh_width 1.6
+set mesh_m8_pitch 10.24
+set mesh_m9_pitch 20.48
+set mesh_cut_pitch 0.114
+
+# DFM rules
+set padding_min_signal_pins 5
+set padding_sites 1
+set reserved_layers {M6 M7}
+set reserved_every 4
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,164 @@
+# Floorplan of scid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the synthesized netlist
+read_layout_views
+read_timing_views
+read_verilog $env(FLOW_NETLIST)
+link_design $design_top
+read_constraints
+set block [ord::get_db_block]
+
+# Measure cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size the die
+# The die, margin included, is 1.4 times wider than tall, and the core gets
+# the target utilization. Heights snap to two rows and widths to sites.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+if {[llength $die_size] == 2} {
+  lassign $die_size die_width die_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set margin_sum [expr {2 * $core_margin}]
+  set core_height [expr {(-($aspect_ratio - 1) * $margin_sum + sqrt(pow(($aspect_ratio - 1) * $margin_sum, 2) + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
+  set die_height [expr {2 * $row_height * round(($core_height + $margin_sum) / (2 * $row_height))}]
+  set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
+}
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Find the macros
+set soft_buffers [instances_of fakeram_256x64]
+set path_memories [instances_of fakeram7_64x256]
+set staging_memories [instances_of fakeram7_128x64]
+foreach {group count} [list $soft_buffers 8 $path_memories 4 $staging_memories 2] {
+  if {[llength $group] != $count} {
+    error "floorplan: expected $count macros, found [llength $group]"
+  }
+}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Place the soft buffers
+# Two rows of four along the north and south edges of the front end. In
+# each pair the first turns its pins east and the second west, so the pair
+# shares one channel of two pin-edge widths. The north row stands one M4
+# pitch low, because macros snap their pins onto the M4 tracks and could
+# otherwise rise out of the core.
+lassign [macro_size [lindex $soft_buffers 0]] buffer_width buffer_height
+set pin_pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+set east_facing [orientation_facing [[lindex $soft_buffers 0] getMaster] east]
+set west_facing [orientation_facing [[lindex $soft_buffers 0] getMaster] west]
+foreach row {north south} members [list [lrange $soft_buffers 0 3] [lrange $soft_buffers 4 7]] {
+  set y [expr {$row eq "north" ? $core_top - $buffer_height - $pin_pitch : $core_bottom}]
+  set x $core_left
+  foreach {first second} $members {
+    place_macro -macro_name [$first getName] -location [list $x $y] -orientation $east_facing
+    set x [expr {$x + $buffer_width + 2 * $macro_channel}]
+    place_macro -macro_name [$second getName] -location [list $x $y] -orientation $west_facing
+    set x [expr {$x + $buffer_width}]
+  }
+}
+set buffer_rows_end $x
+
+# Place the staging and path memories
+# The boundary between front end and decoder lies at a share of the core
+# width. The staging macros turn their pins west onto it, and the path
+# memories stand in two stacks whose pins face across the decoder datapath.
+set boundary [expr {$core_left + $front_end_share * $core_width}]
+if {$boundary - $macro_channel < $buffer_rows_end} {
+  error "floorplan: soft-buffer rows end at $buffer_rows_end, past the front-end boundary at $boundary"
+}
+lassign [macro_size [lindex $staging_memories 0]] staging_width staging_height
+lassign [macro_size [lindex $path_memories 0]] path_width path_height
+set middle [expr {$core_bottom + $core_height / 2}]
+set left_stack [expr {$boundary + $staging_width}]
+set right_stack [expr {$core_right - $output_share * $core_width - $path_width}]
+set master [[lindex $path_memories 0] getMaster]
+foreach inst $path_memories x [list $left_stack $left_stack $right_stack $right_stack] \
+        y [list $middle [expr {$middle - $path_height}] $middle [expr {$middle - $path_height}]] \
+        side {east east west west} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [orientation_facing $master $side]
+}
+set master [[lindex $staging_memories 0] getMaster]
+set offset [expr {($path_height - $staging_height) / 2}]
+foreach inst $staging_memories y [list [expr {$middle + $offset}] [expr {$middle - $path_height + $offset}]] {
+  place_macro -macro_name [$inst getName] -location [list $boundary $y] -orientation [orientation_facing $master west]
+}
+puts [format "floorplan: boundary at %.2f um, datapath %.2f um wide" $boundary \
+  [expr {$right_stack - $left_stack - $path_width}]]
+
+# Fix the macros and keep their pin channels
+# Soft blockages keep global placement out of the channels, so legalized
+# hold buffers and repairs still find room at the macro pins.
+set depth [ord::microns_to_dbu $macro_channel]
+foreach inst [concat $soft_buffers $path_memories $staging_memories] {
+  $inst setPlacementStatus FIRM
+  set blockage [odb::dbBlockage_create $block {*}[pin_channel $inst $depth]]
+  $blockage setSoft
+}
+
+# Insert taps and end caps
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins by edge
+set pin_regions [dict create \
+  left   [list [expr {$core_bottom + $buffer_height + $macro_channel}] [expr {$core_top - $buffer_height - $macro_channel}]] \
+  right  [list [expr {$core_bottom + 0.1 * $core_height}] [expr {$core_top - 0.1 * $core_height}]] \
+  top    [list [expr {$core_left + 0.3 * $core_width}] [expr {$core_left + 0.7 * $core_width}]] \
+  bottom [list $boundary [expr {$core_right - 2 * $clock_corner_span}]]]
+foreach {edge layer patterns} $edge_pins {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  lassign [dict get $pin_regions $edge] from to
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+# Put the clocks at the south-east corner
+set_io_pin_constraint -pin_names $clock_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$core_right - $clock_corner_span}] $core_right]
+set pin_layers {}
+foreach {edge layer patterns} $edge_pins {
+  dict set pin_layers $edge $layer
+}
+place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers top]
+
+save_stage floorplan
