@@ -64,9 +64,10 @@ verdict [expr {abs($aspect - $aspect_ratio) <= 0.01}] \
 set soft_buffers [instances_of fakeram_256x64]
 set path_memories [instances_of fakeram7_64x256]
 set staging_memories [instances_of fakeram7_128x64]
-foreach {name group count} [list "soft buffers" $soft_buffers 8 "path memories" $path_memories 4 "staging macros" $staging_memories 2] {
+foreach {name group count} [list "soft buffers" $soft_buffers 8 "staging macros" $staging_memories 2] {
   verdict [expr {[llength $group] == $count}] "[llength $group] $name (planned $count)"
 }
+verdict [expr {[llength $path_memories] in {2 3 4}}] "[llength $path_memories] path memories (planned 2 to 4, one for two paths)"
 set macros [concat $soft_buffers $path_memories $staging_memories]
 foreach inst $macros {
   verdict [expr {[$inst getOrient] in {R0 MY} && [box_inside [box_of $inst] $core_box]}] \
@@ -98,13 +99,23 @@ foreach row {north south} {
   }
 }
 set path_memories [lsort -command by_x $path_memories]
+set west_count [expr {([llength $path_memories] + 1) / 2}]
+set west_stack [lrange $path_memories 0 [expr {$west_count - 1}]]
+set east_stack [lrange $path_memories $west_count end]
+set planned [concat [lrepeat $west_count east] [lrepeat [llength $east_stack] west]]
 set edges [edges_of $path_memories]
-verdict [expr {$edges eq {east east west west}}] "path memories, pin edges $edges (planned east east west west)"
-set left [lindex $path_memories 0]
-set right [lindex $path_memories 3]
+verdict [expr {$edges eq $planned}] "path memories, pin edges $edges (planned $planned)"
+set stacked 1
+foreach stack [list $west_stack $east_stack] {
+  foreach inst $stack {
+    if {[[$inst getBBox] xMin] != [[[lindex $stack 0] getBBox] xMin]} {
+      set stacked 0
+    }
+  }
+}
+set left [lindex $west_stack 0]
+set right [lindex $east_stack 0]
 set datapath [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
-set stacked [expr {[[$left getBBox] xMin] == [[[lindex $path_memories 1] getBBox] xMin]
-  && [[$right getBBox] xMin] == [[[lindex $path_memories 2] getBBox] xMin]}]
 verdict [expr {$stacked && $datapath >= 2 * $channel}] \
   [format "path memories in two stacks across a datapath of %.2f um" [microns $datapath]]
 set boundary [expr {[$core xMin] + $front_end_share * [$core dx]}]

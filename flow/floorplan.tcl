@@ -57,13 +57,12 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Find the macros
+# The list size sets the number of path memories, one for two paths.
 set soft_buffers [instances_of fakeram_256x64]
 set path_memories [instances_of fakeram7_64x256]
 set staging_memories [instances_of fakeram7_128x64]
-foreach {group count} [list $soft_buffers 8 $path_memories 4 $staging_memories 2] {
-  if {[llength $group] != $count} {
-    error "floorplan: expected $count macros, found [llength $group]"
-  }
+if {[llength $soft_buffers] != 8 || [llength $staging_memories] != 2 || [llength $path_memories] ni {2 3 4}} {
+  error "floorplan: found [llength $soft_buffers] soft buffers, [llength $staging_memories] staging and [llength $path_memories] path memories"
 }
 proc macro_size {inst} {
   set master [$inst getMaster]
@@ -96,6 +95,7 @@ set buffer_rows_end $x
 # The boundary between front end and decoder lies at a share of the core
 # width. The staging macros turn their pins west onto it, and the path
 # memories stand in two stacks whose pins face across the decoder datapath.
+# With an odd count the west stack has one more.
 set boundary [expr {$core_left + $front_end_share * $core_width}]
 if {$boundary - $macro_channel < $buffer_rows_end} {
   error "floorplan: soft-buffer rows end at $buffer_rows_end, past the front-end boundary at $boundary"
@@ -103,21 +103,26 @@ if {$boundary - $macro_channel < $buffer_rows_end} {
 lassign [macro_size [lindex $staging_memories 0]] staging_width staging_height
 lassign [macro_size [lindex $path_memories 0]] path_width path_height
 set middle [expr {$core_bottom + $core_height / 2}]
-set left_stack [expr {$boundary + $staging_width}]
-set right_stack [expr {$core_right - $output_share * $core_width - $path_width}]
+set west_count [expr {([llength $path_memories] + 1) / 2}]
+set stacks [list \
+  [lrange $path_memories 0 [expr {$west_count - 1}]] [expr {$boundary + $staging_width}] east \
+  [lrange $path_memories $west_count end] [expr {$core_right - $output_share * $core_width - $path_width}] west]
 set master [[lindex $path_memories 0] getMaster]
-foreach inst $path_memories x [list $left_stack $left_stack $right_stack $right_stack] \
-        y [list $middle [expr {$middle - $path_height}] $middle [expr {$middle - $path_height}]] \
-        side {east east west west} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [orientation_facing $master $side]
+foreach {members x side} $stacks {
+  set y [expr {$middle + [llength $members] * $path_height / 2}]
+  foreach inst $members {
+    set y [expr {$y - $path_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [orientation_facing $master $side]
+  }
 }
+set west_height [expr {$west_count * $path_height}]
 set master [[lindex $staging_memories 0] getMaster]
-set offset [expr {($path_height - $staging_height) / 2}]
-foreach inst $staging_memories y [list [expr {$middle + $offset}] [expr {$middle - $path_height + $offset}]] {
+foreach inst $staging_memories half {1 -1} {
+  set y [expr {$middle + $half * $west_height / 4 - $staging_height / 2}]
   place_macro -macro_name [$inst getName] -location [list $boundary $y] -orientation [orientation_facing $master west]
 }
-puts [format "floorplan: boundary at %.2f um, datapath %.2f um wide" $boundary \
-  [expr {$right_stack - $left_stack - $path_width}]]
+puts [format "floorplan: boundary at %.2f um, %d path memories, datapath %.2f um wide" $boundary \
+  [llength $path_memories] [expr {[lindex $stacks 4] - [lindex $stacks 1] - $path_width}]]
 
 # Fix the macros and keep their pin channels
 # Soft blockages keep global placement out of the channels, so legalized

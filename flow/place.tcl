@@ -31,6 +31,31 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area > $report_dir/placed_area.rpt
 puts [format "placed: setup WNS %.1f ps, TNS %.1f ps at the slow corner" [worst_slack -max] [total_negative_slack -max]]
 
+# Report the density of the front end and the decoder
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set boundary [expr {[$core xMin] + $front_end_share * [$core dx]}]
+set regions [dict create \
+  "front end" [list [$core xMin] $boundary] \
+  decoder [list $boundary [$core xMax]]]
+dict for {region span} $regions {
+  lassign $span low high
+  set free [expr {double($high - $low) * [$core dy]}]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$centre < $low || $centre >= $high} continue
+    set area [expr {double([$box dx]) * [$box dy]}]
+    if {[[$inst getMaster] isBlock]} {
+      set free [expr {$free - $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  puts [format "placed: %s density %.1f%% of the area beside its macros" $region [expr {100 * $cells / $free}]]
+}
+
 save_stage placed
 
 # Report congestion from a trial global route
