@@ -474,6 +474,22 @@ def case_combine(case):
     case.transmit(tb, 62, 10, e_second, index=1, resv1=(2, 10), expect={"count": 1, "restart": 1})
     case.transmit(tb, 64, 10, e_second, index=2, expect={"count": 2, "restart": 0})
 
+    # E = N and E just above N fall in different powers of two and still combine
+    case.note("E octaves")
+    slot = 170
+    for n in (64, 128, 256, 512, 1024):
+        pairs = {}
+        for width, length in codes_of(n, code.MODE_REPEAT, e_limit=n + 64):
+            pairs.setdefault(width, []).append(length)
+        width = next(width for width, lengths in sorted(pairs.items()) if n in lengths and len(lengths) > 1)
+        above = next(length for length in pairs[width] if length > n)
+        tb = TransportBlock(case, width)
+        case.transmit(tb, slot, 20, n, index=0, initial=True, resv1=(2, 20), resv2=(4, 20), amplitude=2, sigma=7)
+        case.transmit(tb, slot + 2, 20, above, index=1, resv1=(2, 20), amplitude=2, sigma=7,
+                      expect={"count": 2, "restart": 0})
+        case.transmit(tb, slot + 4, 20, n, index=2, amplitude=2, sigma=7, expect={"count": 3, "restart": 0})
+        slot += 8
+
     # A differs: restart
     case.note("A differs")
     tb = TransportBlock(case, a, rv_pos=4)
@@ -575,6 +591,16 @@ def case_rates(case):
             for a, e in spread(sorted(choices, key=lambda pair: (pair[1], pair[0])), 4):
                 case.transmit(TransportBlock(case, a), slot, slot % 32, e, amplitude=8, sigma=5)
                 slot += 1
+
+    # Codes (N, E, A) picked by a search over the model so that a wrong interleaved
+    # sub-block for any one coded sub-block changes at least one of their frozen sets
+    case.note("subblocks")
+    for n, e, a in ((64, 33, 8), (64, 49, 4), (64, 57, 2), (64, 41, 6), (256, 194, 56), (64, 45, 2),
+                    (64, 37, 4), (64, 61, 4), (64, 53, 6), (128, 73, 6)):
+        if code.code_params(e, a)[1] != n:
+            raise ScenarioError(f"rates: E {e} A {a} does not give N {n}")
+        case.transmit(TransportBlock(case, a), slot, slot % 32, e, amplitude=8, sigma=5)
+        slot += 1
     case.wait_results()
     case.read(block.ADDRESS_DECODED)
     case.read(block.ADDRESS_CRC_FAIL)
@@ -1176,14 +1202,18 @@ def case_buffers(case):
     # Open every entry, back to back
     case.note("open all")
     plans = []
+    widths = (2, 5, 9, 13, 17, 20, 21, 22, 30, 40, 50, 64, 12, 20, 24, 64)
     for entry, n in enumerate(lengths):
         choices = []
         for mode in modes[entry % 3:] + modes[:entry % 3]:
             choices = codes_of(n, mode, e_limit=min(8192, 3 * n))
             if choices:
                 break
-        a, e = choices[int(case.random.integers(0, len(choices)))]
-        tb = TransportBlock(case, a)
+        wanted = [pair for pair in choices if pair[0] == widths[entry]]
+        a, e = (wanted or choices)[int(case.random.integers(0, len(wanted or choices)))]
+
+        # The difference codeword's CRC starts at information bit A, and its RV bits at rv_pos
+        tb = TransportBlock(case, a, rv_pos=(19 + entry % 2) if a >= 22 else None)
         slot = 40 + entry
         case.transmit(tb, slot, entry, e, index=0, initial=True, resv1=(3, entry), resv2=(6, entry),
                       amplitude=4, sigma=6, expect={"entry": entry})
