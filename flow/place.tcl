@@ -10,7 +10,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 

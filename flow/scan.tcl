@@ -91,4 +91,45 @@ foreach net [lsort -unique $ties] {
 }
 puts "scan: removed $removed unused tie cells"
 
+# Sort the flip-flops into the clock domains of the chains
+# Chain 15 takes the axi_clk flip-flops and chains 0 to 14 the core_clk
+# ones. Each flip-flop keeps its clock port as a property, so the stitching
+# after placement needs no second trace through the clock gates.
+proc clock_port {net} {
+  global clock_of
+  if {[info exists clock_of($net)]} {
+    return $clock_of($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {$port ne "" || ![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set clock_input [$driver findITerm A]
+    }
+    if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+      set port [clock_port [$clock_input getNet]]
+    }
+  }
+  set clock_of($net) $port
+  return $port
+}
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni $clock_pins} {
+    error "scan: [$inst getName] is clocked from '$port', not from a clock port"
+  }
+  odb::dbStringProperty_create $inst scan_clock $port
+  dict incr domains $port
+}
+set core_count [dict get $domains core_clk]
+puts [format "scan: %d core_clk flip-flops for chains 0 to 14 (about %d each), %d axi_clk flip-flops for chain 15" \
+  $core_count [expr {($core_count + 14) / 15}] [dict get $domains axi_clk]]
+
 save_stage scan

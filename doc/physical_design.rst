@@ -1,0 +1,316 @@
+Marmolada-SCID physical design
+==============================
+
+``scid`` is laid out flat on ASAP7, with the standard cells of the LVT and
+SLVT flavours and the SRAM macros of the kit. The flow follows the data
+flow of the block: LLRs and descriptors enter at the west edge, the front
+end and its soft buffers fill the west part of the die, and the decoder
+with its staging and path memories fills the east part, next to the result
+port. This document tells you how the floorplan, the power grid and the
+constraints are derived, and how to run and check the flow.
+
+Running the flow
+----------------
+
+You run the flow from the repository root with make. Every stage writes a
+database and a DEF under ``build/flow/``, and its log under
+``build/flow/logs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Output
+   * - ``synth``
+     - Synthesis at the slow corner with the functional constraints
+     - ``synth/scid.v``
+   * - ``floorplan``
+     - Die, rows, tracks, macros, pin channels, taps and pins
+     - ``floorplan.odb``, ``floorplan.def``
+   * - ``scan``
+     - Scan flip-flop swap and clock gate test enables
+     - ``scan.odb``, ``scan.def``
+   * - ``power``
+     - Power grid and reserved tracks
+     - ``power.odb``, ``power.def``
+   * - ``place``
+     - Placement, port buffers, repair and timing report
+     - ``placed.odb``, ``placed.def``
+   * - ``picture``
+     - Picture of the placed layout
+     - ``runs/scid-placed.png``
+   * - ``check-floorplan``
+     - Floorplan and scan check of the placed design
+     - ``logs/check_floorplan.log``
+   * - ``early``
+     - Early sign-off run on the placed DEF
+     - ``build/signoff-early/``
+
+Each stage keeps a stamp with a hash of its inputs: the previous stage's
+database, its own script, the flow library, the constraints and the tool
+versions. A stage reruns only when that hash changes, so you can edit a
+late stage and restart from it, and a file that is touched but unchanged
+reruns nothing. ``tools/README.rst`` tells which tool runs each stage. The
+flow settings are in ``flow/config.tcl``, grouped by stage.
+
+Outline
+-------
+
+The outline is a rectangle 1.4 times wider than tall, sized for 56%
+starting utilization. The starting utilization counts the synthesized
+cells and the macros over the core, before scan, taps and repair. With a
+margin m of 2.16 um (eight rows) between die and core, a cell and macro
+area A and a core area C = A / 0.56, the die height H is the root of
+(1.4 H - 2m)(H - 2m) = C,
+which the floorplan script solves for the core height and then snaps to
+two rows (0.54 um), with the width snapped to sites (0.054 um). The first
+synthesis of the whole RTL (``LIST_SIZE`` = 6) gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells, macros excluded
+     - 71,667, of which 17,451 registers
+   * - Cell area (LEF)
+     - 10,915.9 um2
+   * - Macro area (8 soft buffers, 3 path and 2 staging memories)
+     - 11,008.5 um2
+   * - Die
+     - 239.652 um x 171.180 um (aspect 1.400)
+   * - Core
+     - 235.332 um x 166.860 um
+   * - Starting utilization
+     - 55.8%
+
+The outline is written into ``flow/config.tcl`` as ``die_size`` at RTL
+freeze. Until then it follows the netlist.
+
+Floorplan
+---------
+
+The floorplan script finds the macros by their master names and places them
+by rule, so it serves any list size from 4 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Pin edge
+   * - Soft buffers (``fakeram_256x64``), 8
+     - Two rows of four along the north and south core edges, from the west
+       core edge
+     - Facing pairs: the first of each pair east, the second west
+   * - Staging memories (``fakeram7_128x64``), 2
+     - At the front-end boundary, 40% of the core width from the west edge,
+       one beside each half of the west path stack
+     - West, onto the boundary
+   * - Path memories (``fakeram7_64x256``), one for two paths
+     - Two stacks centred on the core height. The west stack stands east of
+       the staging memories and holds the extra macro of an odd count. The
+       east stack leaves 8% of the core width for the output logic.
+     - West stack east, east stack west, facing across the decoder datapath
+
+ASAP7's fakeram macros have every signal pin on one edge in M4. A macro
+that must face east is mirrored (``MY``). The two macros of a soft-buffer
+pair stand 10 um apart, which gives each pin edge its own 5 um channel, and
+every other pin edge keeps a channel of 5 um. A soft placement blockage
+covers each channel, so that global placement leaves it free for the hold
+buffers and repairs that are legalized there later. The north row stands
+one M4 pitch below the core edge, because the macros snap their pins onto
+the M4 tracks. Taps are placed every 25 um, with a halo of 1 um around the
+macros.
+
+With the first synthesis the boundary lies at 96.29 um and the datapath
+between the path stacks is 39.15 um wide. After placement the front end
+fills 42.7% and the decoder 48.0% of the area beside their macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``llr_*``, ``desc_*``
+     - West
+     - M4
+     - Between the soft-buffer rows and their channels
+   * - ``res_*``
+     - East
+     - M4
+     - Middle 80% of the core height
+   * - ``axil_*``
+     - North
+     - M5
+     - 30% to 70% of the core width
+   * - ``core_rst_n``, ``axi_rst_n``, ``scan_*``
+     - South
+     - M5
+     - From the front-end boundary to 12 um from the east core edge
+   * - ``core_clk``, ``axi_clk``
+     - South
+     - M5
+     - The last 6 um before the east core edge
+
+The pin placer orders the pins within each span for wire length.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - Rails on the cell rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - Vertical straps, also over the macros
+     - 0.12 um
+     - 5.12 um, VSS 0.256 um beside VDD
+   * - M6, M7
+     - Single-cut via stacks between M5 and M8 only
+     -
+     -
+   * - M8
+     - Horizontal mesh
+     - 1.6 um
+     - 10.24 um, VSS half a pitch beside VDD
+   * - M9
+     - Vertical mesh and the block's supply pins
+     - 1.6 um
+     - 20.48 um
+
+The macros' supply pins on M4 join the M5 straps. The via stacks between M5
+and M8 must not touch a reserved track, so every M5 strap is centred on an
+M7 track two after a reserved one, and every M8 strap on such an M6 track.
+The pitches of 5.12 um and 10.24 um are multiples of four tracks (0.256 um),
+so every crossing falls between reserved tracks, and a single cut keeps the
+stack one track wide. The grid builder also adds short straps where macros
+cut rails off, at positions of its own. The power stage removes their
+stacks to M8 where they touch a reserved track, since their M5 strap still
+joins the rails, and then checks that both nets are connected. M8 and M9
+get the resistance of the extraction rules (8.4e-3 and 8.9e-3), which
+the platform leaves out.
+
+DFM rules
+---------
+
+Both rules are applied by query from the installed kit.
+
+- Padding. Every cell master with five or more signal pins, counted from
+  its LEF pins without supplies, gets one site of placement padding on
+  each side. This covers the scan flip-flops, the clock gates, full adders
+  and the wide AOI and OAI cells (182 masters in the two flavours). Padding
+  is a setting of the session, so every stage that places cells sets it.
+- Reserved tracks. Every M6 and M7 track whose index from the block's first
+  track is a multiple of four carries a routing obstruction one wire wide,
+  over the whole die. The obstructions are made after the power grid,
+  because the grid builder drops every via stack whose crossing box touches
+  an obstruction. Clock trunks route on the three free tracks of each four.
+
+Signal and clock routing use M2 to M7 and M4 to M7.
+
+Scan
+----
+
+Synthesis maps every register to ``DFFHQNx1`` to ``DFFHQNx3``, whose scan
+twins ``SDFHx1`` to ``SDFHx3`` have the same pins plus SE and SI. The scan
+stage replaces each flip-flop by its twin under the same name, so that the
+register names still match the RTL, joins SE to ``scan_en``, and loops SI
+back to the flip-flop's own QN until the chains are stitched after
+placement. A register that nothing reads gets a QN net for this. Clock
+gates that synthesis inferred have their test enable tied low, and the scan
+stage joins it to ``scan_en`` as well. The stitching will form 16 chains:
+chain 15 takes the ``axi_clk`` flip-flops and chains 0 to 14 the
+``core_clk`` flip-flops, balanced within 5%.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/func.sdc`` and
+``constraints/shift.sdc``, in ps and fF, arranged by clock and by port
+group. Port budgets count from the mean clock arrival at the registers
+through the sign-off command's helper, and every input is driven by
+``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Uncertainty, setup and hold
+     - scan_en
+   * - ``func``
+     - ``core_clk`` 904.22 ps, ``axi_clk`` 1808.44 ps with aligned rising
+       edges
+     - 27.13 ps and 54.26 ps, 8 ps
+     - 0 by case analysis
+   * - ``shift``
+     - Both 10 ns
+     - 300 ps, 8 ps
+     - 1 by case analysis
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock in ``func``
+     - Budget in ``func``
+     - Load
+   * - ``llr_*``
+     - ``core_clk``
+     - 362 ps
+     - 4 fF
+   * - ``desc_*``, ``core_rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 452 ps
+     - 8 fF
+   * - ``res_*``
+     - ``core_clk``
+     - 407 ps
+     - 8 fF
+   * - ``axil_*``, ``axi_rst_n``
+     - ``axi_clk``
+     - 904 ps
+     - 8 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``axi_clk``
+     - 452 ps
+     - 8 fF
+
+In ``shift`` every data port has a budget of 3 ns and a load of 8 fF, on
+the same clock as in ``func``. Cells and nets get 5% of early and late
+derate, and the SRAM macros 10%, because their views are typical only.
+Every figure that rests on the SRAM views is therefore an estimate. The
+crossings between the two clocks are timed as single-cycle paths, and the
+constraints hold no false or multicycle path.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design and the flow settings to
+the floorplan and scan targets: starting utilization within 1.5 points of
+56%, aspect 1.4 within 0.01, macro count, orientation and facing pin edges,
+a clear 5 um channel under a soft blockage at every pin edge, pin edges and
+layers by prefix, clocks at the south-east corner, routing layers within M1
+to M7, supply wires only on M1, M2, M5, M8 and M9, every fourth M6 and M7
+track reserved, every register a scan flip-flop on ``scan_en``, every clock
+gate's test enable on ``scan_en``, and the padding. It prints one line per
+target and exits with 1 when any fails.
+
+``make check-floorplan-bad`` runs the same check on
+``tests/cases/floorplan_bad.def`` with the settings of
+``tests/cases/floorplan_bad_settings.tcl``, a floorplan that misses every
+target, and passes only when the check rejects it.
