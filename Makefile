@@ -147,3 +147,25 @@ early: $(BUILD)/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Model, unit, bench and own-check tests, then the flow through placement
+# Sign-off items that are not met yet stand in signoff/pending, so a listed
+# miss keeps the verdict OPEN and anything else fails.
+.PHONY: ci test-model test-units test-bench test-checks
+test-model:
+	python3 -m pytest -q tests/model
+
+test-units:
+	python3 tests/unit/run_frozen.py
+	python3 tests/unit/run_ingest.py
+	python3 tests/unit/run_combiner.py
+	tests/unit/run_decoder.sh
+
+test-bench:
+	signoff run signoff/scid.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+test-checks:
+	tests/run_checks.sh
+
+ci: test-model test-units test-bench test-checks
+	$(MAKE) place check-floorplan check-floorplan-bad early

@@ -63,7 +63,13 @@
     "fakeram7_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_decode_interval_cycles",
     "claimed": null
