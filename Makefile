@@ -44,7 +44,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan scan power place picture check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan scan power place stitch scan-sim picture check-floorplan check-floorplan-bad early clean-flow FORCE
 all: place
 
 # Refresh a stage's stamp when the content of its inputs changes
@@ -113,6 +113,18 @@ $(BUILD)/placed.stamp: $(BUILD)/power.odb FORCE
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp
 	$(call run_stage,place)
 place: $(BUILD)/placed.odb
+
+# Scan chains, stitched by place
+$(BUILD)/stitched.stamp: $(BUILD)/placed.odb FORCE
+	$(call refresh_stamp,$< flow/stitch.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/stitched.odb: $(BUILD)/stitched.stamp
+	$(call run_stage,stitch)
+stitch: $(BUILD)/stitched.odb
+
+# Scan shift through every chain of the stitched netlist
+scan-sim: $(BUILD)/stitched.odb
+	CHECK_LEFS="$(KIT_LEFS)" python3 scripts/scan_shift.py --netlist $(BUILD)/stitched.v --work $(BUILD)/scan_shift
 
 # Layout picture
 # The picture is drawn at 0.25 um a pixel, where the cells still show, and

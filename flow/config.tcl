@@ -48,3 +48,16 @@ set reserved_every 4
 
 # Placement
 set place_density 0.70
+
+# Stages after placement
+set late_threads 8
+
+# Scan chains
+# Bands of five rows give the shortest chain wire at the placed flip-flop
+# density of about 0.45 per um2.
+set scan_chains 16
+set scan_imbalance_pct 5.0
+set scan_band_height 2.7
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 32
