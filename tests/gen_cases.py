@@ -372,6 +372,33 @@ def spread(items, count):
     return [items[round(index * (len(items) - 1) / (count - 1))] for index in range(count)]
 
 
+SUBBLOCK_CODES = (
+    (32, 26, 2), (32, 29, 2), (32, 27, 2), (32, 30, 2), (32, 28, 2), (32, 31, 2),
+    (64, 33, 9), (64, 49, 3), (64, 41, 2), (64, 57, 2), (64, 45, 2), (64, 53, 2), (64, 37, 2), (64, 61, 3),
+    (64, 60, 2), (64, 39, 2), (64, 43, 2), (64, 47, 2), (64, 51, 2), (64, 55, 2), (64, 35, 2), (64, 59, 2),
+    (64, 62, 4),
+    (128, 66, 41), (128, 98, 39), (128, 79, 55), (128, 115, 42), (128, 89, 15), (128, 106, 42), (128, 71, 47),
+    (128, 106, 22), (128, 123, 30), (128, 73, 6), (128, 84, 13), (128, 75, 10), (128, 93, 17), (128, 110, 42),
+    (128, 119, 42), (128, 99, 10), (128, 102, 21), (128, 124, 30), (128, 82, 12), (128, 86, 14), (128, 67, 43),
+    (256, 131, 64), (256, 188, 59), (256, 156, 45), (256, 199, 64), (256, 202, 64), (256, 172, 52),
+    (256, 129, 63), (256, 142, 58), (256, 165, 47), (256, 181, 56), (256, 145, 20), (256, 158, 47),
+    (256, 135, 53), (256, 190, 60), (256, 197, 29),
+    (512, 289, 64), (1024, 577, 62),
+)
+
+
+def difference_pairs(e, a, rv_pos, difference):
+    """(bit, low bit) pairs where the difference vector has a one on an information position
+    whose low bit is set: CRC bits 0 to 23, then the two RV bits as 24 and 25."""
+    information = code.information_positions(code.frozen_mask(e, a))
+    payload = [0] * a
+    payload[rv_pos] = (difference >> 1) & 1
+    payload[rv_pos + 1] = difference & 1
+    ones = [(number, information[a + number]) for number, bit in enumerate(code.crc24c(payload)) if bit]
+    ones += [(24 + number, information[rv_pos + number]) for number in range(2) if payload[rv_pos + number]]
+    return {(number, low) for number, position in ones for low in range(3) if (position >> low) & 1}
+
+
 # Runs
 
 def case_workload(case):
@@ -593,10 +620,10 @@ def case_rates(case):
                 slot += 1
 
     # Codes (N, E, A) picked by a search over the model so that a wrong interleaved
-    # sub-block for any one coded sub-block changes at least one of their frozen sets
+    # sub-block for any one coded sub-block, in any one of the four positions that
+    # the frozen-set unit takes per cycle, changes at least one of their frozen sets
     case.note("subblocks")
-    for n, e, a in ((64, 33, 8), (64, 49, 4), (64, 57, 2), (64, 41, 6), (256, 194, 56), (64, 45, 2),
-                    (64, 37, 4), (64, 61, 4), (64, 53, 6), (128, 73, 6)):
+    for n, e, a in SUBBLOCK_CODES:
         if code.code_params(e, a)[1] != n:
             raise ScenarioError(f"rates: E {e} A {a} does not give N {n}")
         case.transmit(TransportBlock(case, a), slot, slot % 32, e, amplitude=8, sigma=5)
@@ -1193,66 +1220,89 @@ def case_metric(case):
 
 def case_buffers(case):
     """Every soft-buffer entry combined with varied codes and read back through the window."""
-    case.watchdog(600)
+    case.watchdog(800)
     case.res_ready(ALWAYS)
     case.axi_ready(ALWAYS)
     modes = (code.MODE_REPEAT, code.MODE_PUNCTURE, code.MODE_SHORTEN)
     lengths = (32, 64, 128, 256, 64, 128, 32, 512, 128, 64, 256, 32, 1024, 64, 128, 256)
-
-    # Open every entry, back to back
-    case.note("open all")
-    plans = []
     widths = (2, 5, 9, 13, 17, 20, 21, 22, 30, 40, 50, 64, 12, 20, 24, 64)
+    choices = {}
     for entry, n in enumerate(lengths):
-        choices = []
         for mode in modes[entry % 3:] + modes[:entry % 3]:
-            choices = codes_of(n, mode, e_limit=min(8192, 3 * n))
-            if choices:
+            choices[entry] = codes_of(n, mode, e_limit=min(8192, 3 * n))
+            if choices[entry]:
                 break
-        wanted = [pair for pair in choices if pair[0] == widths[entry]]
-        a, e = (wanted or choices)[int(case.random.integers(0, len(wanted or choices)))]
+    covered = set()
+    every_pair = {(number, low) for number in range(26) for low in range(3)}
 
-        # The difference codeword's CRC starts at information bit A, and its RV bits at rv_pos
-        tb = TransportBlock(case, a, rv_pos=(19 + entry % 2) if a >= 22 else None)
-        slot = 40 + entry
-        case.transmit(tb, slot, entry, e, index=0, initial=True, resv1=(3, entry), resv2=(6, entry),
-                      amplitude=4, sigma=6, expect={"entry": entry})
-        plans.append((tb, n, a, e, slot))
-    case.wait_results()
-    for entry in range(16):
-        case.write(block.ADDRESS_SB_ENTRY, entry)
-        for word in (0, lengths[entry] // 4 - 1):
-            case.read(window_address(word))
+    def differences(entry):
+        return (2, 1) if entry % 3 == 0 else (3,)
 
-    # Combine into every entry with every RV difference
-    case.note("combine all")
-    for entry, (tb, n, a, e, slot) in enumerate(plans):
-        # Another E above N where there is one, which still combines
-        other = e
-        if e >= n:
-            longer = [length for width, length in codes_of(n, code.MODE_REPEAT, e_limit=min(8192, 3 * n))
-                      if width == a and length != e]
-            if longer:
-                other = longer[int(case.random.integers(0, len(longer)))]
-        if entry % 3 == 0:
-            case.transmit(tb, slot + 3, entry, other, index=1, resv1=(3, entry), amplitude=1, sigma=7,
-                          expect={"entry": entry, "count": 2})
-        else:
-            case.transmit(tb, slot + 6, entry, other, index=2, amplitude=1, sigma=7,
-                          expect={"entry": entry, "count": 2})
-    for entry, (tb, n, a, e, slot) in enumerate(plans):
-        if entry % 3 == 0:
-            case.transmit(tb, slot + 6, entry, e, index=2, amplitude=1, sigma=7,
-                          expect={"entry": entry, "count": 3})
-    case.wait_results()
+    for round_number in range(2):
+        # Pick each entry's code: set lengths first, then whatever covers new re-encoder pairs
+        plans = []
+        for entry in range(16):
+            if round_number == 0:
+                wanted = [pair for pair in choices[entry] if pair[0] == widths[entry]] or choices[entry]
+                a, e = wanted[int(case.random.integers(0, len(wanted)))]
+                rv_pos = (19 + entry % 2) if a >= 22 else int(case.random.integers(0, a - 1))
+            else:
+                best = None
+                for _ in range(40):
+                    a, e = choices[entry][int(case.random.integers(0, len(choices[entry])))]
+                    rv_pos = int(case.random.integers(0, a - 1))
+                    gain = set().union(*(difference_pairs(e, a, rv_pos, value) for value in differences(entry)))
+                    if best is None or len(gain - covered) > len(best[3] - covered):
+                        best = (a, e, rv_pos, gain)
+                a, e, rv_pos, _ = best
+            for value in differences(entry):
+                covered |= difference_pairs(e, a, rv_pos, value)
+            plans.append((TransportBlock(case, a, rv_pos=rv_pos), lengths[entry], e, 40 + 10 * entry + 200 * round_number))
 
-    # Combined LLRs of every entry
-    case.note("read all")
-    for entry in range(16):
-        case.write(block.ADDRESS_SB_ENTRY, entry)
-        words = lengths[entry] // 4
-        for word in spread(list(range(words)), 16):
-            case.read(window_address(word))
+        # Open every entry, back to back
+        case.note(f"open {round_number}")
+        for entry, (tb, n, e, slot) in enumerate(plans):
+            case.transmit(tb, slot, entry, e, index=0, initial=True, resv1=(3, entry), resv2=(6, entry),
+                          amplitude=4, sigma=6, expect={"entry": entry})
+        case.wait_results()
+        for entry in range(16):
+            case.write(block.ADDRESS_SB_ENTRY, entry)
+            for word in (0, lengths[entry] // 4 - 1):
+                case.read(window_address(word))
+
+        # Combine into every entry with every RV difference
+        case.note(f"combine {round_number}")
+        for entry, (tb, n, e, slot) in enumerate(plans):
+            # Another E above N where there is one, which still combines
+            other = e
+            if e >= n:
+                longer = [length for width, length in codes_of(n, code.MODE_REPEAT, e_limit=min(8192, 3 * n))
+                          if width == tb.a and length != e]
+                if longer:
+                    other = longer[int(case.random.integers(0, len(longer)))]
+            if entry % 3 == 0:
+                case.transmit(tb, slot + 3, entry, other, index=1, resv1=(3, entry), amplitude=1, sigma=7,
+                              expect={"entry": entry, "count": 2})
+            else:
+                case.transmit(tb, slot + 6, entry, other, index=2, amplitude=1, sigma=7,
+                              expect={"entry": entry, "count": 2})
+        for entry, (tb, n, e, slot) in enumerate(plans):
+            if entry % 3 == 0:
+                case.transmit(tb, slot + 6, entry, e, index=2, amplitude=1, sigma=7,
+                              expect={"entry": entry, "count": 3})
+        case.wait_results()
+
+        # Every combined LLR
+        case.note(f"read {round_number}")
+        for entry in range(16):
+            case.write(block.ADDRESS_SB_ENTRY, entry)
+            for word in range(lengths[entry] // 4):
+                case.read(window_address(word))
+
+    missing = every_pair - covered
+    print(f"  buffers: difference vector covers {len(covered)} of {len(every_pair)} (bit, low bit) pairs")
+    if missing:
+        raise ScenarioError(f"buffers: no combine puts a one on {sorted(missing)}")
     case.read(block.ADDRESS_STATUS)
     case.read_counters()
     case.end()
