@@ -121,8 +121,11 @@ every other pin edge keeps a channel of 5 um. A soft placement blockage
 covers each channel, so that global placement leaves it free for the hold
 buffers and repairs that are legalized there later. The north row stands
 one M4 pitch below the core edge, because the macros snap their pins onto
-the M4 tracks. Taps are placed every 25 um, with a halo of 1 um around the
-macros.
+the M4 tracks. The memories of a path stack stand two M4 pitches (0.096 um)
+apart. The lowest pin of a memory lies 0.048 um above its edge, and M4
+needs 0.072 um beside the wide obstruction of a memory below, so abutting
+memories leave a rule violation at that pin once it is wired. Taps are
+placed every 25 um, with a halo of 1 um around the macros.
 
 With the first synthesis the boundary lies at 96.29 um and the datapath
 between the path stacks is 39.15 um wide. After placement the front end

@@ -108,10 +108,16 @@ set stacks [list \
   [lrange $path_memories 0 [expr {$west_count - 1}]] [expr {$boundary + $staging_width}] east \
   [lrange $path_memories $west_count end] [expr {$core_right - $output_share * $core_width - $path_width}] west]
 set master [[lindex $path_memories 0] getMaster]
+
+# Keep two M4 pitches between stacked memories
+# The lowest pin of a memory lies 0.048 um above its edge. Against the wide
+# M4 obstruction of a memory abutting below, M4 needs 0.072 um, so the pin
+# would break the rule as soon as it is wired.
+set stack_gap [expr {2 * $pin_pitch}]
 foreach {members x side} $stacks {
-  set y [expr {$middle + [llength $members] * $path_height / 2}]
+  set y [expr {$middle + [llength $members] * ($path_height + $stack_gap) / 2}]
   foreach inst $members {
-    set y [expr {$y - $path_height}]
+    set y [expr {$y - $path_height - $stack_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [orientation_facing $master $side]
   }
 }
