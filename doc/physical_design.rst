@@ -202,8 +202,10 @@ The pitches of 5.12 um and 10.24 um are multiples of four tracks (0.256 um),
 so every crossing falls between reserved tracks, and a single cut keeps the
 stack one track wide. The grid builder also adds short straps where macros
 cut rails off, at positions of its own. The power stage removes their
-stacks to M8 where they touch a reserved track, since their M5 strap still
-joins the rails, and then checks that both nets are connected. M8 and M9
+stacks to M8 where they touch a reserved track or come nearer to it than
+the layer's spacing, since their M5 strap still joins the rails, and then
+checks that both nets are connected. A stack within the spacing would
+break the rule against the track's routing obstruction. M8 and M9
 get the resistance of the extraction rules (8.4e-3 and 8.9e-3), which
 the platform leaves out.
 

@@ -96,21 +96,23 @@ foreach layer_name $reserved_layers {
     incr reserved
   }
   dict set reserved_grid $layer_name [list $horizontal [lindex $tracks 0] \
-    [expr {[lindex $tracks 1] - [lindex $tracks 0]}] $half]
+    [expr {[lindex $tracks 1] - [lindex $tracks 0]}] [expr {$half + [$layer getSpacing]}]]
   puts "power: reserved $reserved of [llength $tracks] $layer_name tracks"
 }
 
 # Check that no supply shape touches a reserved track
+# A shape closer to the obstruction than the layer's spacing counts too,
+# because the router's rule check marks it against the obstruction.
 proc touches_reserved {layer_name x0 y0 x1 y1} {
   global reserved_grid reserved_every
   if {![dict exists $reserved_grid $layer_name]} {
     return 0
   }
-  lassign [dict get $reserved_grid $layer_name] horizontal first pitch half
+  lassign [dict get $reserved_grid $layer_name] horizontal first pitch reach
   lassign [expr {$horizontal ? [list $y0 $y1] : [list $x0 $x1]}] low high
   set step [expr {$pitch * $reserved_every}]
-  set next [expr {$first + $step * int(ceil(double($low - $half - $first) / $step))}]
-  expr {$next - $half < $high}
+  set next [expr {$first + $step * int(ceil(double($low - $reach - $first) / $step))}]
+  expr {$next - $reach < $high}
 }
 proc shape_boxes {shape} {
   if {![$shape isVia]} {
