@@ -26,6 +26,9 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Kit views, fast corner
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -39,12 +42,13 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* D
 # Environment of the layout scripts
 export FLOW_LEFS := $(KIT_LEFS)
 export FLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan scan power place stitch scan-sim picture check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan scan power place stitch scan-sim tree cts clock-skew picture check-floorplan check-floorplan-bad early clean-flow FORCE
 all: place
 
 # Refresh a stage's stamp when the content of its inputs changes
@@ -125,6 +129,28 @@ stitch: $(BUILD)/stitched.odb
 # Scan shift through every chain of the stitched netlist
 scan-sim: $(BUILD)/stitched.odb
 	CHECK_LEFS="$(KIT_LEFS)" python3 scripts/scan_shift.py --netlist $(BUILD)/stitched.v --work $(BUILD)/scan_shift
+
+# Clock trees
+$(BUILD)/tree.stamp: $(BUILD)/stitched.odb FORCE
+	$(call refresh_stamp,$< flow/tree.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/tree.odb: $(BUILD)/tree.stamp
+	$(call run_stage,tree)
+tree: $(BUILD)/tree.odb
+
+# Timing repair at both corners after the trees
+$(BUILD)/cts.stamp: $(BUILD)/tree.odb FORCE
+	$(call refresh_stamp,$< flow/cts.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS) $(FAST_LIBS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,cts)
+cts: $(BUILD)/cts.odb
+
+# Clock insertion delay and skew at SS, on the global routes of the trees
+clock-skew: $(BUILD)/cts.odb
+	@CHECK_DEF=$(BUILD)/cts.def CHECK_SPEF=$(BUILD)/cts_slow.spef CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_SDC=$(FUNC_SDC) \
+	$$(make --no-print-directory -s -f tools/checks.mk print-CHECK_LAYOUT) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log \
+	  | grep -E '^(FIGURE|PASS|FAIL|clock_skew): '
 
 # Layout picture
 # The picture is drawn at 0.25 um a pixel, where the cells still show, and

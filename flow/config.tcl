@@ -6,7 +6,8 @@ set platform_dir $env(PLATFORM_DIR)
 set flow_threads 4
 set site_name asap7sc7p5t
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set leaf_layers M2-M5
 
 # Floorplan
 # An empty die size is taken from the netlist and the target utilization.
@@ -61,3 +62,18 @@ set scan_band_height 2.7
 set scan_port_buffer BUFx4_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 32
+
+# Clock trees
+# The skew cap of 60 ps keeps 20 ps for routing. The mean insertion delays
+# of the two clocks are brought within 10 ps by buffers at the earlier root.
+set tree_max_skew 40
+set tree_max_slew 60
+set tree_buffer_distance 80
+set tree_macro_buffer BUFx4f_ASAP7_75t_SL
+set tree_delay_buffer BUFx4f_ASAP7_75t_SL
+set tree_balance_tolerance 10
+set tree_balance_buffers 12
+
+# Repair after the trees
+set cts_setup_margin 0
+set cts_hold_margin 5
