@@ -48,7 +48,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan scan power place stitch scan-sim tree cts clock-skew picture check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan scan power place stitch scan-sim tree cts cts-modes clock-skew picture check-floorplan check-floorplan-bad early clean-flow FORCE
 all: place
 
 # Refresh a stage's stamp when the content of its inputs changes
@@ -127,8 +127,11 @@ $(BUILD)/stitched.odb: $(BUILD)/stitched.stamp
 stitch: $(BUILD)/stitched.odb
 
 # Scan shift through every chain of the stitched netlist
-scan-sim: $(BUILD)/stitched.odb
-	CHECK_LEFS="$(KIT_LEFS)" python3 scripts/scan_shift.py --netlist $(BUILD)/stitched.v --work $(BUILD)/scan_shift
+# The clock-tree stage orders each chain anew by clock leaf, so the shift
+# runs on the netlist after the trees.
+SCAN_NETLIST ?= $(BUILD)/cts.v
+scan-sim: $(BUILD)/cts.odb
+	CHECK_LEFS="$(KIT_LEFS)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(BUILD)/scan_shift
 
 # Clock trees
 $(BUILD)/tree.stamp: $(BUILD)/stitched.odb FORCE
@@ -145,6 +148,13 @@ $(BUILD)/cts.stamp: $(BUILD)/tree.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts)
 cts: $(BUILD)/cts.odb
+
+# Timing after the trees in each mode, with scan_en held as the mode holds it
+cts-modes: $(BUILD)/cts.odb
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  FLOW_STAGE=cts FLOW_SDC=$$sdc $(LAYOUT) flow/modes.tcl 2>&1 | tee $(BUILD)/logs/cts_$$(basename $$sdc .sdc).log \
+	    | { grep -E '^cts: ' || true; }; \
+	done
 
 # Clock insertion delay and skew at SS, on the global routes of the trees
 clock-skew: $(BUILD)/cts.odb

@@ -69,6 +69,7 @@ set scan_enable_fanout 32
 set tree_max_skew 40
 set tree_max_slew 60
 set tree_buffer_distance 80
+set tree_cluster_diameter 20
 set tree_macro_buffer BUFx4f_ASAP7_75t_SL
 set tree_delay_buffer BUFx4f_ASAP7_75t_SL
 set tree_balance_tolerance 10

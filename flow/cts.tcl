@@ -48,7 +48,8 @@ proc report_corners {stage} {
 estimate_parasitics -placement
 report_corners tree
 
-# Repair setup, then hold at both corners
+# Repair slew and load, then setup, then hold at both corners
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
@@ -63,6 +64,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area > $report_dir/cts_area.rpt
 
 save_stage cts
+write_verilog $build_dir/cts.v
+puts "flow: saved $build_dir/cts.v"
 
 # Route globally for congestion and clock parasitics
 # The clock check reads the SPEF of the slow corner, since the trees have

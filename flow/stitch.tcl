@@ -100,7 +100,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set box [$in_port getBBox]
   add_buffer scan_in_buffer_$chain [$box xMin] [$core yMin] $in_net $head
   set previous $head
+  set position 0
   foreach inst $flops {
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_position $position
+    incr position
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous

@@ -33,7 +33,7 @@ detailed_placement
 # Trunks are estimated on M6 and M7, the only layers that they may use.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $tree_max_skew -max_slew $tree_max_slew \
-  -distance_between_buffers $tree_buffer_distance
+  -distance_between_buffers $tree_buffer_distance -sink_clustering_max_diameter $tree_cluster_diameter
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -71,6 +71,76 @@ while {[dict get $means $late] - [dict get $means $early] > $tree_balance_tolera
 detailed_placement
 puts [format "tree: %d buffers ahead of %s, mean insertion delay %.1f ps against %.1f ps" \
   $added $early [dict get $means $early] [dict get $means $late]]
+
+# Reorder each chain by clock leaf
+# Neighbours in a chain on different leaf nets see the skew between them,
+# which costs hold buffers at the fast corner. Each chain keeps its
+# flip-flops, a strip of a few bands across the core, and takes them one
+# leaf net after the other from west to east, each along the serpentine.
+set chains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set chain [[odb::dbIntProperty_find $inst scan_chain] getValue]
+  set position [[odb::dbIntProperty_find $inst scan_position] getValue]
+  dict lappend chains $chain [list $position [[$inst findITerm CLK] getNet] $inst]
+}
+set leaf_changes 0
+dict for {chain members} $chains {
+  set groups {}
+  foreach member [lsort -integer -index 0 $members] {
+    lassign $member position net inst
+    dict lappend groups $net $inst
+  }
+  set ranked [lmap {net group} $groups {
+    set xs [lmap inst $group {[$inst getBBox] xMin}]
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $group
+  }]
+  set order {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend order {*}[lindex $entry 1]
+  }
+  set previous [$block findNet scan_head_$chain]
+  set last_net ""
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set out_input [[$block findInst scan_out_buffer_$chain] findITerm A]
+  $out_input disconnect
+  $out_input connect $previous
+  set position 0
+  foreach inst $order {
+    [odb::dbIntProperty_find $inst scan_position] setValue $position
+    incr position
+  }
+  incr leaf_changes [expr {[dict size $groups] - 1}]
+}
+puts "tree: chains reordered by clock leaf, $leaf_changes changes of leaf net along the chains"
+
+# Remove buffers that drive nothing now
+# Placement repair had buffered some long chain links, which the new order
+# leaves without loads.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "tree: removed $removed buffers without loads"
 
 # Sort the clock nets into trunk and leaf nets
 # A net that drives a register or macro clock pin is a leaf net. The others
