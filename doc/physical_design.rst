@@ -37,6 +37,24 @@ database and a DEF under ``build/flow/``, and its log under
    * - ``place``
      - Placement, port buffers, repair and timing report
      - ``placed.odb``, ``placed.def``
+   * - ``stitch``
+     - Scan chains by place, port buffers and the ``scan_en`` tree
+     - ``stitched.odb``, ``stitched.def``, ``stitched.v``
+   * - ``tree``
+     - Clock trees, macro clock buffers, chains ordered by clock leaf
+     - ``tree.odb``, ``tree.def``
+   * - ``cts``
+     - Constraints on the built trees, repair at SS and FF, global route
+     - ``cts.odb``, ``cts.def``, ``cts.v``, ``cts_slow.spef``
+   * - ``clock-skew``
+     - Insertion delay and skew at SS on the global routes
+     - ``logs/clock_skew.log``
+   * - ``cts-modes``
+     - Slack of each mode at SS and FF after the trees
+     - ``logs/cts_func.log``, ``logs/cts_shift.log``
+   * - ``scan-sim``
+     - Scan shift through all 16 chains of ``cts.v``
+     - ``scan_shift/``
    * - ``picture``
      - Picture of the placed layout
      - ``runs/scid-placed.png``
@@ -225,7 +243,9 @@ Both rules are applied by query from the installed kit.
   because the grid builder drops every via stack whose crossing box touches
   an obstruction. Clock trunks route on the three free tracks of each four.
 
-Signal and clock routing use M2 to M7 and M4 to M7.
+Signal routing uses M2 to M7. Clock trunk nets, from the clock pin to the
+last buffer or gate ahead of a leaf group, use M6 and M7 only, and leaf
+nets use M2 to M5.
 
 Scan
 ----
@@ -237,9 +257,66 @@ register names still match the RTL, joins SE to ``scan_en``, and loops SI
 back to the flip-flop's own QN until the chains are stitched after
 placement. A register that nothing reads gets a QN net for this. Clock
 gates that synthesis inferred have their test enable tied low, and the scan
-stage joins it to ``scan_en`` as well. The stitching will form 16 chains:
-chain 15 takes the ``axi_clk`` flip-flops and chains 0 to 14 the
-``core_clk`` flip-flops, balanced within 5%.
+stage joins it to ``scan_en`` as well.
+
+The stitch stage forms 16 chains after placement. Chain 15 takes the
+``axi_clk`` flip-flops, and chains 0 to 14 the ``core_clk`` flip-flops,
+cut into equal lengths from a serpentine walk over bands of five rows, so
+that they differ by one flip-flop at most. Every scan port has a buffer of
+its own at its pin. ``SDFH`` has a QN output only, so a chain of odd length
+inverts. The buffers that placement put on ``scan_en`` are replaced by a
+tree that splits the loads into quarters by place until a group has 32 or
+fewer. After the clock trees, the tree stage orders each chain anew, leaf
+net by leaf net from west to east, so that neighbours in a chain share a
+clock leaf and need fewer hold buffers. Each chain keeps its flip-flops.
+
+The layout stages after placement free ``scan_en`` and exclude only its
+setup paths, so that repairs see the hold checks of the shift mode too.
+``scan_en`` switches only in the shift mode, at 100 MHz, which the
+sign-off modes time with their own case analysis.
+
+Clock trees
+-----------
+
+Both clocks enter at the south-east corner and are built by the tree
+builder on the stitched placement. You can change the following settings
+in ``flow/config.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``tree_max_skew``
+     - 40 ps
+     - Leaves 20 ps of the 60 ps cap for routing
+   * - ``tree_max_slew``
+     - 60 ps at SS
+     - Keeps clock pins under 60 ps at the typical corner
+   * - ``tree_cluster_diameter``
+     - 20 um
+     - A leaf buffer with sinks 56 um apart gave 116 ps of slew
+   * - ``tree_buffer_distance``
+     - 80 um
+     - Buffers the long trunk from the corner to the AXI registers
+   * - ``tree_balance_tolerance``
+     - 10 ps
+     - Largest difference of the two clocks' mean insertion delays
+
+Each macro clock pin gets a buffer of its own in its pin channel before
+the tree is built, which makes it a leaf of the register tree, so that no
+clock gate drives a macro and the macros are balanced with the flip-flops.
+After the tree, buffers at the root of the earlier clock bring the mean
+insertion delays of ``core_clk`` and ``axi_clk`` within 10 ps, because
+their crossings are single-cycle paths. Trunk and leaf nets keep their
+routing layers in the database for the router and later repairs.
+
+The ``cts`` stage sets ``clock_tree_built``, sources the functional
+constraints again, so that port budgets count from the mean clock arrival
+on the built trees, and repairs setup and hold with both the slow and fast
+libraries loaded. It repairs twice, because hold buffers move other cells.
+The hold margin is 5 ps. ``runs/clock_tree.rst`` records the figures.
 
 Constraints
 -----------

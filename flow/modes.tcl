@@ -23,6 +23,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Report slack per corner

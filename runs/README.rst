@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+gives each run's last stage and its figures there. Slacks are at the slow
+corner (SS) in the functional mode, and hold is the worse of SS and FF once
+the clock trees exist. Area counts the standard cells and the macros. A run
+before the trees times ideal clocks, and every slack up to routing rests
+on estimated wires and the typical-only SRAM views, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - ``first_placement.rst``, attempt 1
+     - 49636e1
+     - Floorplan, failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``first_placement.rst``, attempt 2
+     - 49636e1
+     - Placement
+     - +32.7 ps
+     - 0 ps
+     - -30.3 ps, ideal clocks
+     - 0
+     - Not run
+     - 24,047 um2
+   * - ``clock_tree.rst``, run 1
+     - ad301e7
+     - Clock trees and repair
+     - -43.0 ps
+     - -773 ps
+     - +0.9 ps
+     - 0
+     - Not run
+     - 25,056 um2
+   * - ``clock_tree.rst``, run 2
+     - 443e9b8
+     - Clock trees and repair
+     - -50.5 ps
+     - -1,146 ps
+     - +0.7 ps
+     - 0
+     - Not run
+     - 24,852 um2
+   * - ``clock_tree.rst``, run 3
+     - 3f0fb04
+     - Clock trees and repair
+     - -40.5 ps
+     - -620 ps
+     - +5.0 ps
+     - 0
+     - Not run
+     - 24,937 um2
