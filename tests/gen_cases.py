@@ -95,10 +95,11 @@ def status_field(status, name):
 class TransportBlock:
     """One SCI-2 payload, sent in one or more transmissions."""
 
-    def __init__(self, case, a, rv_pos=None):
+    def __init__(self, case, a, rv_pos=None, random=None):
+        random = random if random is not None else case.random
         self.a = a
-        self.rv_pos = rv_pos if rv_pos is not None else int(case.random.integers(0, a - 1))
-        self.payload = [int(bit) for bit in case.random.integers(0, 2, a)]
+        self.rv_pos = rv_pos if rv_pos is not None else int(random.integers(0, a - 1))
+        self.payload = [int(bit) for bit in random.integers(0, 2, a)]
 
     def bits(self, rv):
         payload = list(self.payload)
@@ -660,6 +661,9 @@ def case_errors(case):
         descriptor(310, 4, 100, 20, rv_pos=19, resv1=(10, 4)),
         descriptor(300, 4, 4, 40, rv_pos=2, initial=True, resv1=(3, 9)),
     ]
+
+    # E of 8 or less, whose code length would come from the smallest powers of two
+    illegal += [descriptor(314, 1, e, 64, rv_pos=2) for e in (0, 1, 2, 3, 5, 6, 7, 8)]
     for number, word in enumerate(illegal):
         beats = case.make_beats(case.junk(8 * (1 + number * 3)))
         case.send(word.to_int(), beats, expect={"desc_error": 1, "count": 0, "entry_valid": 0})
@@ -1194,6 +1198,21 @@ def case_axi_reset(case):
     case.end()
 
 
+def full_scale_codeword(case, random, a, e, chance):
+    """A transport block sent alone, and full-scale LLRs whose signs agree with its codeword by chance."""
+    tb = TransportBlock(case, a, random=random)
+    bits = code.sci2_encode(tb.bits(0), e, a)
+    agree = random.random(e) < chance
+    llrs = [31 if (bit == 0) == same else -32 for bit, same in zip(bits, agree)]
+    return tb, llrs
+
+
+# Seeds and sign agreement of N = 1,024, K = 88 codewords whose chosen path at L = 6
+# changes when path 5 reads back stage-4 LLR 14 for its g step with the lowest
+# magnitude bit cleared. A search over seeds 10,000 to 12,399 in the model found these six.
+STAGE4_CODEWORDS = ((10121, 0.55), (10665, 0.55), (11361, 0.55), (11884, 0.5), (12052, 0.5), (12131, 0.65))
+
+
 def case_metric(case):
     """Low-SNR N = 1,024, K = 88, E = 8,192 codewords with large frozen-bit penalties (S3)."""
     case.watchdog(200)
@@ -1205,14 +1224,17 @@ def case_metric(case):
     # one half, the best path pays more than 4,095 between two information bits.
     for number, chance in enumerate((0.5, 0.5, 0.5, 0.55, 0.55, 0.6, 0.65)):
         case.note(f"agree {chance}")
-        tb = TransportBlock(case, a)
-        bits = code.sci2_encode(tb.bits(0), e, a)
-        agree = case.random.random(e) < chance
-        llrs = [31 if (bit == 0) == same else -32 for bit, same in zip(bits, agree)]
+        tb, llrs = full_scale_codeword(case, case.random, a, e, chance)
         case.transmit(tb, number, number, e, llrs=llrs)
 
     case.note("noise")
     case.transmit(TransportBlock(case, a), 20, 20, e, amplitude=0, sigma=31)
+
+    # Near ties between paths that one stored LLR off by one would break
+    case.note("stage 4 ties")
+    for number, (seed, chance) in enumerate(STAGE4_CODEWORDS):
+        tb, llrs = full_scale_codeword(case, np.random.default_rng(seed), a, e, chance)
+        case.transmit(tb, 30 + number, number % 32, e, llrs=llrs)
     case.wait_results()
     case.read(block.ADDRESS_CRC_FAIL)
     case.end()
