@@ -178,6 +178,30 @@ On the global routes, setup at SS reads -53.2 ps and hold at FF -1.6 ps,
 which the repair after global routing has to take up. Routing found no
 overflow. ``make scan-sim`` shifts all 16 chains of ``cts.v``.
 
+The padding check passes on ``cts.def`` (no cell with five or more signal
+pins lacks its free site), and the SLVT share is 12.54% of 90,084 cells.
+
+Settings that were tried
+------------------------
+
+The worst path launches from one of the latest leaves and captures at one
+of the earliest, so a tighter tree would help it. Two trials started from
+the stitched placement of run 3 and were stopped after the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Insertion, core_clk
+     - Result
+   * - ``tree_max_skew`` 25 ps
+     - 422.4 to 439.9 ps
+     - Over the 380 ps cap, because the tree builder adds levels, and
+       axi_clk then needs 12 root buffers
+   * - ``-useful_skew`` 20 ps
+     - 309.8 to 339.8 ps
+     - The same tree as without it
+
 Not checked
 -----------
 
