@@ -33,7 +33,7 @@ module scid_scl_control #(
   output logic [3:0]    staging_load,
   output logic [3:0]    read_stage,
   output logic          read_macro,
-  output logic          read_ps,
+  output logic [LIST_SIZE-1:0] read_ps,
   output logic [1:0]    path_read_stage,
 
   // Left partial sums
@@ -57,7 +57,6 @@ module scid_scl_control #(
 
   // Penalty and selection
   output logic          penalty_sum,
-  output logic [15:0]   penalty_lanes,
   output logic          penalty_add,
   output logic          minimum_strobe,
   output logic          penalty_subtract,
@@ -624,7 +623,7 @@ module scid_scl_control #(
       load_a <= 1'b0;
       load_b <= 1'b0;
       staging_load <= 4'd0;
-      read_ps <= 1'b0;
+      read_ps <= '0;
       b_strobe <= 1'b0;
       compute <= 1'b0;
       own_strobe <= 1'b0;
@@ -638,7 +637,7 @@ module scid_scl_control #(
       staging_load[1] <= pipe[3].valid && pipe[3].step_class == CLASS_ROOT;
       staging_load[2] <= pipe[4].valid && pipe[4].step_class == CLASS_ROOT;
       staging_load[3] <= pipe[5].valid && pipe[5].step_class == CLASS_ROOT;
-      read_ps <= next_read_ps;
+      read_ps <= {LIST_SIZE{next_read_ps}};
       b_strobe <= next_b;
       compute <= next_compute;
       own_strobe <= next_compute && compute_step.stage >= 4'd2;
@@ -684,7 +683,6 @@ module scid_scl_control #(
   logic        compute_penalty;
   logic        compute_leaf;
   logic [3:0]  compute_leaf_local;
-  logic [3:0]  compute_lane_stage;
   logic [3:0]  post_leaf_local [4];
 
   always_ff @(posedge clk) begin
@@ -704,14 +702,10 @@ module scid_scl_control #(
   always_ff @(posedge clk) begin
     if (next_compute) begin
       compute_leaf_local <= compute_step.offset + 4'(compute_step.g);
-      compute_lane_stage <= compute_step.stage;
     end
     post_leaf_local[0] <= compute_leaf_local;
     for (int index = 1; index < 4; index++) begin
       post_leaf_local[index] <= post_leaf_local[index - 1];
-    end
-    if (compute) begin
-      penalty_lanes <= (compute_lane_stage >= 4'd5) ? 16'hFFFF : 16'((1 << (1 << (compute_lane_stage - 4'd1))) - 1);
     end
   end
 

@@ -15,7 +15,7 @@ module scid_scl_crossbar #(
   // LLR operands, or the partial-sum heads of every stage 4 to 8
   input  logic [3:0]                  read_stage,
   input  logic                        read_macro,
-  input  logic                        read_ps,
+  input  logic [LIST_SIZE-1:0]        read_ps,
   input  logic                        read_staging,
   input  logic [63:0]                 staging_data,
   output logic [63:0]                 staging_word,
@@ -66,9 +66,10 @@ module scid_scl_crossbar #(
   end
 
   // Choose the source of every slot
+  // Every slot and every path has its own copy of read_ps, to keep its fan-out local.
   always_comb begin
     for (int slot = 0; slot < LIST_SIZE; slot++) begin
-      if (read_ps) begin
+      if (read_ps[slot]) begin
         slot_data[slot] = {48'd0, ps_heads[80 * slot +: 80]};
       end else if (read_macro) begin
         slot_data[slot] = macro_data[128 * slot +: 128];
@@ -84,7 +85,7 @@ module scid_scl_crossbar #(
     for (int path = 0; path < LIST_SIZE; path++) begin
       for (int group = 0; group < 8; group++) begin
         logic [INDEX_BITS-1:0] slot;
-        slot = (read_ps && group < 5) ? pointer[path][group + 4] : pointer[path][read_stage];
+        slot = (read_ps[path] && group < 5) ? pointer[path][group + 4] : pointer[path][read_stage];
         operands[128 * path + 16 * group +: 16] = read_staging ? staging_word[16 * (group % 4) +: 16] :
                                                   slot_data[slot][16 * group +: 16];
       end

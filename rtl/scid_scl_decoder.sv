@@ -50,10 +50,9 @@ module scid_scl_decoder #(
   logic [3:0]    store_stage;
   logic          compute_spec;
   logic          spec_capture;
-  logic          read_ps;
+  logic [LIST_SIZE-1:0] read_ps;
   logic [1:0]    path_read_stage;
   logic          penalty_sum;
-  logic [15:0]   penalty_lanes;
   logic          penalty_add;
   logic          minimum_strobe;
   logic          penalty_subtract;
@@ -130,7 +129,6 @@ module scid_scl_decoder #(
     .spec_capture     (spec_capture),
     .path_read_stage  (path_read_stage),
     .penalty_sum      (penalty_sum),
-    .penalty_lanes    (penalty_lanes),
     .penalty_add      (penalty_add),
     .minimum_strobe   (minimum_strobe),
     .penalty_subtract (penalty_subtract),
@@ -185,7 +183,6 @@ module scid_scl_decoder #(
       .read_stage         (path_read_stage),
       .small_operand      (small_operands[128 * path +: 128]),
       .penalty_sum        (penalty_sum),
-      .penalty_lanes      (penalty_lanes),
       .penalty_add        (penalty_add),
       .penalty_subtract   (penalty_subtract),
       .minimum_metric     (minimum_metric),

@@ -38,7 +38,6 @@ module scid_scl_path (
 
   // Frozen-bit penalty
   input  logic         penalty_sum,
-  input  logic [15:0]  penalty_lanes,
   input  logic         penalty_add,
   input  logic         penalty_subtract,
   input  logic [11:0]  minimum_metric,
@@ -74,30 +73,30 @@ module scid_scl_path (
   logic [63:0]  stage3;
   logic [31:0]  stage2;
   logic [15:0]  stage1;
-  logic [9:0]   penalty_low;
-  logic [9:0]   penalty_high;
+  logic [15:0]  penalty_lanes;
+  logic [8:0]   penalty_quarter [4];
 
-  // LLRs are kept as sign and 7-bit magnitude, so f needs no negation
-  function automatic logic [7:0] f_lane(input logic [7:0] upper, input logic [7:0] lower);
-    logic [6:0] smallest;
-    smallest = (upper[6:0] < lower[6:0]) ? upper[6:0] : lower[6:0];
-    return {upper[7] ^ lower[7], smallest};
-  endfunction
-
-  // g with symmetric saturation, in sign and magnitude
-  function automatic logic [7:0] g_lane(input logic [7:0] upper, input logic [7:0] lower, input logic bit_value);
+  // f or g of one lane in sign and magnitude, with symmetric saturation
+  // Both differences and the sum are formed side by side, and f takes its
+  // minimum from the borrow of the first, to keep a single adder in the path.
+  function automatic logic [7:0] fg_lane(input logic [7:0] upper, input logic [7:0] lower,
+                                          input logic bit_value, input logic g);
     logic       upper_sign;
     logic [7:0] sum;
     logic [7:0] difference;
+    logic [6:0] reverse;
     upper_sign = upper[7] ^ bit_value;
     sum = {1'b0, lower[6:0]} + {1'b0, upper[6:0]};
     difference = {1'b0, lower[6:0]} - {1'b0, upper[6:0]};
-    if (upper_sign == lower[7]) begin
+    reverse = upper[6:0] - lower[6:0];
+    if (!g) begin
+      return {upper[7] ^ lower[7], difference[7] ? lower[6:0] : upper[6:0]};
+    end else if (upper_sign == lower[7]) begin
       return {lower[7], sum[7] ? 7'd127 : sum[6:0]};
     end else if (!difference[7]) begin
       return {lower[7], difference[6:0]};
     end
-    return {upper_sign, 7'd0 - difference[6:0]};
+    return {upper_sign, reverse};
   endfunction
 
   // Saturating metric sum
@@ -217,19 +216,19 @@ module scid_scl_path (
   end
 
   // Sixteen f/g lanes
+  // The half-size one-hot is zero outside small nodes, so B and the four
+  // rotations of A form a single AND-OR select.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [7:0] upper;
       logic [7:0] lower;
       upper = operand_a[8 * lane +: 8];
-      lower = operand_b[8 * lane +: 8];
-      if (compute_small) begin
-        lower = ({8{compute_half[0]}} & operand_a[8 * ((lane + 1) % 16) +: 8]) |
-                ({8{compute_half[1]}} & operand_a[8 * ((lane + 2) % 16) +: 8]) |
-                ({8{compute_half[2]}} & operand_a[8 * ((lane + 4) % 16) +: 8]) |
-                ({8{compute_half[3]}} & operand_a[8 * ((lane + 8) % 16) +: 8]);
-      end
-      fg_out[8 * lane +: 8] = compute_g ? g_lane(upper, lower, b_bits[lane]) : f_lane(upper, lower);
+      lower = ({8{!compute_small}} & operand_b[8 * lane +: 8]) |
+              ({8{compute_half[0]}} & operand_a[8 * ((lane + 1) % 16) +: 8]) |
+              ({8{compute_half[1]}} & operand_a[8 * ((lane + 2) % 16) +: 8]) |
+              ({8{compute_half[2]}} & operand_a[8 * ((lane + 4) % 16) +: 8]) |
+              ({8{compute_half[3]}} & operand_a[8 * ((lane + 8) % 16) +: 8]);
+      fg_out[8 * lane +: 8] = fg_lane(upper, lower, b_bits[lane], compute_g);
     end
   end
 
@@ -246,8 +245,8 @@ module scid_scl_path (
   // Both right-leaf LLRs of a stage-1 node, ready before its left leaf is decided
   always_ff @(posedge clk) begin
     if (spec_capture) begin
-      spec_values[7:0] <= g_lane(operand_a[7:0], operand_a[15:8], 1'b0);
-      spec_values[15:8] <= g_lane(operand_a[7:0], operand_a[15:8], 1'b1);
+      spec_values[7:0] <= fg_lane(operand_a[7:0], operand_a[15:8], 1'b0, 1'b1);
+      spec_values[15:8] <= fg_lane(operand_a[7:0], operand_a[15:8], 1'b1, 1'b1);
     end
   end
 
@@ -288,32 +287,41 @@ module scid_scl_path (
     endcase
   end
 
-  // Penalty sums of negative LLRs, two half sums
+  // Lanes of the node in the result, all sixteen above stage 4
+  always_ff @(posedge clk) begin
+    if (compute) begin
+      penalty_lanes[0] <= 1'b1;
+      penalty_lanes[1] <= !compute_small || compute_half[3:1] != 3'd0;
+      penalty_lanes[3:2] <= {2{!compute_small || compute_half[3:2] != 2'd0}};
+      penalty_lanes[7:4] <= {4{!compute_small || compute_half[3]}};
+      penalty_lanes[15:8] <= {8{!compute_small}};
+    end
+  end
+
+  // Penalty sums of negative LLRs, four lanes each
   always_ff @(posedge clk) begin
     if (penalty_sum) begin
-      logic [9:0] low_sum;
-      logic [9:0] high_sum;
-      low_sum = 10'd0;
-      high_sum = 10'd0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (penalty_lanes[lane] && result[8 * lane + 7]) begin
-          low_sum = low_sum + {3'd0, result[8 * lane +: 7]};
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [8:0] sum;
+        sum = 9'd0;
+        for (int lane = 4 * quarter; lane < 4 * quarter + 4; lane++) begin
+          if (penalty_lanes[lane] && result[8 * lane + 7]) begin
+            sum = sum + {2'd0, result[8 * lane +: 7]};
+          end
         end
-        if (penalty_lanes[lane + 8] && result[8 * lane + 71]) begin
-          high_sum = high_sum + {3'd0, result[8 * lane + 64 +: 7]};
-        end
+        penalty_quarter[quarter] <= sum;
       end
-      penalty_low <= low_sum;
-      penalty_high <= high_sum;
     end
   end
 
   // Add the penalty with saturation
+  // The total stays below 8,192, so bit 12 alone marks an overflow.
   always_ff @(posedge clk) begin
     if (penalty_add) begin
-      logic [13:0] total;
-      total = {2'd0, metric} + {4'd0, penalty_low} + {4'd0, penalty_high};
-      penalized_metric <= (total > 14'd4095) ? METRIC_MAX : total[11:0];
+      logic [12:0] total;
+      total = {1'b0, metric} + {4'd0, penalty_quarter[0]} + {4'd0, penalty_quarter[1]} +
+              {4'd0, penalty_quarter[2]} + {4'd0, penalty_quarter[3]};
+      penalized_metric <= total[12] ? METRIC_MAX : total[11:0];
     end
   end
 
