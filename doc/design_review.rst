@@ -103,7 +103,8 @@ Findings on the plan
      - Costs a target
      - The boundary moves to about 40% of the width, and the staging
        macros go to the decoder side.
-     - Placement run, density by region and congestion map (runs/)
+     - Placement run in ``runs/first_placement.rst``: front end at 42.7%
+       and decoder at 48.0% of the area beside their macros, no overflow
    * - R11
      - Rate-0 subtrees after the first information bit still need their
        frozen-bit penalty, which costs the parent's f or g step, and the
@@ -119,7 +120,9 @@ Findings on the plan
      - Costs a target
      - No clock gate drives a macro clock pin. ICGx1 drives about ten
        flip-flops at most, and larger groups use ICGx2 to ICGx5.
-     - Clock-tree run, insertion delay and skew script (not yet run)
+     - Clock-tree runs in ``runs/clock_tree.rst``: each macro clock pin has
+       a buffer of its own on the register tree, and the insertion and skew
+       script reads at most 336 ps and 42 ps on ``core_clk``
 
 One proposal was not adopted: keeping L = 8 unless synthesis exceeds
 110,000 cells. L stays the sizing parameter and is set within its range to
