@@ -55,9 +55,34 @@ database and a DEF under ``build/flow/``, and its log under
    * - ``scan-sim``
      - Scan shift through all 16 chains of ``cts.v``
      - ``scan_shift/``
+   * - ``route``
+     - Global routing, repair on the global routes, detailed routing
+     - ``routed.odb``, ``routed.def``, ``routed.spef``
+   * - ``eco``
+     - Timing ECO on the routed database, where anything misses
+     - ``eco.odb``, ``eco.def``
+   * - ``final``
+     - Fill, supply connections, final database, netlist and GDS
+     - ``final/scid.odb``, ``final/scid.def``, ``final/scid.v``,
+       ``final/scid.gds``
+   * - ``views``
+     - Hand-off views
+     - ``views/``
+   * - ``check-route``
+     - Route check in both modes
+     - ``logs/check_route_func.log``, ``logs/check_route_shift.log``
+   * - ``final-checks``
+     - The project's own checks on the final layout and netlist
+     - ``logs/``, ``checks/``
+   * - ``signoff``
+     - Clean rebuild to GDS, then the sign-off command and the own checks
+     - ``build/signoff/``
    * - ``picture``
      - Picture of the placed layout
      - ``runs/scid-placed.png``
+   * - ``picture-routed``
+     - Picture of the final layout
+     - ``runs/scid-routed.png``
    * - ``check-floorplan``
      - Floorplan and scan check of the placed design
      - ``logs/check_floorplan.log``
@@ -318,6 +343,123 @@ on the built trees, and repairs setup and hold with both the slow and fast
 libraries loaded. It repairs twice, because hold buffers move other cells.
 The hold margin is 5 ps. ``runs/clock_tree.rst`` records the figures.
 
+Routing
+-------
+
+The ``route`` stage reads the repaired trees at SS and FF and routes on M2
+to M7. M1 carries only the cells' own pins and the rails, and M8 and M9
+carry only the supply mesh. The clock trunk nets keep the M6 and M7 range
+that the tree stage gave them, and the leaf nets keep M2 to M5. The
+reserved tracks are routing obstructions from the power stage, so no
+router setting is needed for them.
+
+Global routing runs first and stops the stage on overflow. Setup and hold
+are then repaired on the global routes, with the routes of the changed
+nets updated, before detailed routing. Where a call of the detailed router
+leaves rule violations, the stage calls it again on its own wires, up to
+``route_calls`` times. The database and DEF are saved before extraction,
+and the stage then reports slack at both corners on the extracted
+parasitics.
+
+As after the trees, ``scan_en`` is left free in the repairs so that the
+shift paths get hold repair, and its setup paths are timed only in the
+shift mode.
+
+Timing ECO
+----------
+
+The ``eco`` stage reads the routed database, extracts it and repairs only
+what misses: slew, capacitance and fanout limits, setup below
+``eco_setup_margin``, or hold below ``eco_hold_margin``, at either
+corner. In each round the cells that kept their master and place
+are locked while new and resized cells are legalized. Every net whose pins
+changed (a new or removed cell, a resized or moved one, or swapped inputs)
+loses its wires and is routed again, and all other wires stay. Rounds end
+after ``eco_rounds``, once nothing misses, or once a round gains less than
+0.5 ps of setup. When nothing misses, the routed database is passed on
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``route_hold_margin``, ``eco_hold_margin``
+     - 2 ps
+     - The repairs already pad ends that meet hold narrowly for coupling
+   * - ``eco_setup_margin``
+     - 2 ps
+     - Covers the difference between the flow's and the sign-off extraction
+   * - ``route_calls``
+     - 3
+     - A further call of the detailed router goes on from the wires of the
+       last one
+   * - ``eco_rounds``
+     - 3
+     - Each round routes its changed nets in detail again
+
+Fill, final database and GDS
+----------------------------
+
+The ``final`` stage fills every free site with ``FILLER`` and
+``FILLERxp5`` cells of the neighbouring cells' flavour (LVT or SLVT), keeps
+the taps, and joins every supply pin to ``VDD`` or ``VSS``. It stops if a
+supply pin is left without a net. Decap cells are not used, because cells
+added after routing must not come near the wires. It writes
+``final/scid.odb``, ``final/scid.def``, which the sign-off configuration
+reads, and ``final/scid.v`` without fillers and taps.
+
+``flow/gds.py`` then streams ``final/scid.gds`` with KLayout from the DEF,
+the platform's layer map and the LVT and SLVT cell GDS of the kit. Pins go
+to datatype 251 and their labels to datatype 2. The LEF files are given by
+their full paths, because the platform's technology file finds them
+relative to the DEF's folder and a DEF from elsewhere would lose its vias.
+The script stops when a standard cell has no drawing in the cell GDS or a
+via layer from V1 to V7 is empty. The three SRAM masters have no GDS in the
+kit and stay abstract.
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/flow/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``scid.gds``
+     - Copy of ``final/scid.gds``
+   * - LEF abstract
+     - ``scid.lef``
+     - Final database, every used routing layer blocked apart from the pins
+   * - Netlist
+     - ``scid.v``
+     - Copy of ``final/scid.v``
+   * - Timing models
+     - ``scid_SS.lib``, ``scid_TT.lib``, ``scid_FF.lib``
+     - Final database and the functional constraints without
+       ``set_driving_cell``, one session per corner
+   * - Parasitics
+     - ``scid_SS.spef``, ``scid_TT.spef``, ``scid_FF.spef``
+     - Extraction of the final database in each corner's session
+   * - Constraints
+     - ``scid_func.sdc``, ``scid_shift.sdc``
+     - Each mode's constraints as read on the final layout, with the port
+       budgets resolved against its clock trees
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model would take the slow clock-to-output. The
+model's constraints leave out ``set_driving_cell``, because the model
+would count the port driver into every arc. The kit has one set of
+extraction rules, so the three SPEF files are the same extraction, written
+once per corner for the tools that expect one file each. The written SDC
+files need no helper script. The timing models and the SPEF rest on the
+typical-only SRAM views, so their figures are estimates.
+
 Constraints
 -----------
 
@@ -396,3 +538,39 @@ target and exits with 1 when any fails.
 ``tests/cases/floorplan_bad.def`` with the settings of
 ``tests/cases/floorplan_bad_settings.tcl``, a floorplan that misses every
 target, and passes only when the check rejects it.
+
+``make check-route`` holds the database after the ECO to the rules that
+CI applies to a routed block, once in each mode at SS and FF. It fails
+when:
+
+- a macro is not fixed, lies outside the core or off the manufacturing
+  grid, is turned by 90 degrees, or overlaps another macro;
+- a supply pin is on no net of its kind, or ``check_power_grid`` finds a
+  supply net in pieces;
+- a signal net with two or more pins has no wire;
+- the router's rule check finds a violation;
+- a constraint matches nothing, or ``check_setup`` finds an unconstrained
+  endpoint, an unclocked register, a loop or a generated clock without
+  its master;
+- setup or hold slack at SS or FF is negative and ``signoff/pending``
+  lists no row that covers the sign-off item it would fail, such as
+  ``scid:slack:setup/func/SS``.
+
+``make check-route-bad`` runs the check on
+``tests/cases/check_route_bad.def`` with
+``tests/cases/check_route_bad.sdc``, a small layout that breaks each of
+these rules, and passes only when the check rejects it on at least nine
+counts.
+
+``make final-checks`` runs the project's own checks of ``scripts/`` on the
+final layout and netlist: wire on reserved tracks, padding, trunk wire
+off M6 and M7, clock insertion delay and skew on the SS parasitics of the
+views, the SLVT share, the outline, the four-state run after reset and the
+scan shift. Every check runs, and the target fails if any failed.
+
+``make signoff`` removes ``build/flow``, builds every stage again to the
+GDS and the views, the ECO included, and then runs ``make check-route``,
+``make final-checks`` and ``signoff run signoff/scid.toml --out
+build/signoff``. All three run whatever fails first, and the target fails
+if any of them failed. The sign-off run takes about half an hour and up to
+36 GB, so you start it only when no other large job runs on the machine.

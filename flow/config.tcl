@@ -78,3 +78,17 @@ set tree_balance_buffers 12
 # Repair after the trees
 set cts_setup_margin 0
 set cts_hold_margin 5
+
+# Routing and ECO
+# Hold is repaired to a small margin only, because the repairs already pad
+# ends that meet hold narrowly for coupling.
+set route_setup_margin 0
+set route_hold_margin 2
+set route_calls 3
+set eco_rounds 3
+set eco_setup_margin 2
+set eco_hold_margin 2
+
+# Fill
+# Every threshold flavour needs fillers of its own implant.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -73,6 +73,64 @@ proc load_stage {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Load a stage with built clock trees at the slow and fast corners
+# The macros have one typical view, which serves both corners. A routed
+# stage is extracted before the constraints are read, so that port budgets
+# count from the mean clock arrival over the real wires.
+proc load_clocked_stage {stage {routed 0}} {
+  global build_dir platform_dir
+  read_db $build_dir/$stage.odb
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  source $platform_dir/setRC.tcl
+  if {$routed} {
+    extract_routes $build_dir/$stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Extract the detailed routes for timing
+# The kit has one set of extraction rules, which serves both corners.
+proc extract_routes {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Report setup and hold at both corners
+proc report_stage_timing {stage} {
+  global report_dir
+  foreach corner {slow fast} {
+    puts [format "%s: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack \
+      -fields {fanout capacitance slew} -digits 1 > $report_dir/${stage}_${corner}_setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack \
+      -fields {fanout capacitance slew} -digits 1 > $report_dir/${stage}_${corner}_hold.rpt
+  }
+}
+
+# Join the supply pins of every cell
+# Cells that the scan, tree and repair steps added come without supply
+# connections until this runs.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir

@@ -1,0 +1,32 @@
+# Hand-off views of scid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the final layout at one corner
+# Each corner's views are written in a session of their own, because with
+# several corners loaded the fast model takes the slow clock-to-output.
+set corner $env(VIEW_CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+read_db $build_dir/final/scid.odb
+foreach lib $env(VIEW_LIBS) {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+puts "views: $corner corner"
+
+# Extract the parasitics of the corner
+# The kit has one set of extraction rules, so the three files agree.
+extract_routes $view_dir/scid_$corner.spef
+
+# Read the constraints on the built trees
+# The SDC of the model has no set_driving_cell line, since the model would
+# count the port driver into every arc.
+set ::clock_tree_built 1
+read_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+puts [format "views: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Write the timing model
+write_timing_model -library_name scid_$corner -cell_name scid $view_dir/scid_$corner.lib
+puts "views: wrote scid_$corner.lib and scid_$corner.spef"
