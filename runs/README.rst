@@ -65,3 +65,39 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - Not run
      - 24,937 um2
+   * - ``routing.rst``, placed design
+     - c08ba2a
+     - Detailed routing, ideal clocks
+     - +42.6 ps
+     - 0 ps
+     - -30.0 ps, ideal clocks
+     - 0
+     - 3
+     - 24,047 um2
+   * - ``routing.rst``, first route of the trees
+     - ad301e7
+     - Detailed routing, extraction failed
+     -
+     -
+     -
+     - 0
+     - 59
+     -
+   * - ``routing.rst``, current run, routed
+     - 49cc79c
+     - Detailed routing
+     - -8.1 ps
+     - -19.9 ps
+     - +0.2 ps
+     - 0
+     - 0
+     - 25,262 um2
+   * - ``routing.rst``, current run, ECO
+     - 49cc79c
+     - ECO, fill, GDS and views
+     - +2.7 ps
+     - 0 ps
+     - +2.0 ps
+     - 0
+     - 0
+     - 25,281 um2
