@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] check_common.tcl]
 
 set trunk_layers {M6 M7}
 
-# Longest via-stack landing, ten M5 pitches
-# A stack rises from a cell pin to M6 over short landings on M1 to M5. Where
-# the pin lies under a pair of M5 supply straps (0.376 um across), the stack
-# must first step past the pair and the M5 spacing on both sides, which
-# takes up to 0.48 um on M4. Any longer piece is wire.
-set landing_limit_um 0.48
+# Longest via-stack landing, two M6 and M7 pitches
+# A stack from a cell pin to M6 moves by at most one track pitch on each
+# layer to meet the next layer's grid, and the largest pitch below M8 is
+# 0.064 um. With the via enclosures at both ends such a landing stays below
+# 0.128 um, while a real wire on M1 to M5 is longer.
+set landing_limit_um 0.128
 
 set block [read_design]
 set landing_limit [expr {round($landing_limit_um * [$block getDefUnits])}]
