@@ -446,7 +446,7 @@ def design_rtl_files():
     return files
 
 
-def cell_models(work):
+def cell_models(work, lef_paths=()):
     """Write the kit's cell models for both threshold voltages of the netlists into work"""
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     folder = pathlib.Path(platform) / "verilog" / "stdcell"
@@ -462,6 +462,16 @@ def cell_models(work):
     for flavour in ("L", "SL"):
         path = pathlib.Path(work) / f"cells_{flavour}.v"
         path.write_text(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
+        models.append(str(path))
+
+    # Give fill, decap and tap cells that the kit does not model an empty
+    # module, since a routed netlist lists them too
+    if lef_paths:
+        modelled = set(re.findall(r"^module\s+(\w+)", text, re.MULTILINE))
+        physical = [name for name, master in read_lef_masters(lef_paths).items()
+                    if master.is_physical_only and re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", name) not in modelled]
+        path = pathlib.Path(work) / "cells_physical.v"
+        path.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(physical)))
         models.append(str(path))
     return models
 

@@ -158,7 +158,7 @@ def main():
                                   for chain, (flops, inversion, problem) in enumerate(chains)))
     models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("fakeram*.sv"))
     try:
-        models += cell_models(work)
+        models += cell_models(work, arguments.lef)
     except InputError as error:
         cannot_run(CHECK, str(error))
     bench = str(ROOT / "scripts" / "scan_shift_tb.sv")

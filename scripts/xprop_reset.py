@@ -2,6 +2,7 @@
 """Four-state simulation after reset"""
 
 import argparse
+import os
 import pathlib
 import sys
 
@@ -16,6 +17,8 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--rtl", nargs="+", help="RTL files in place of those of design.json")
     source.add_argument("--netlist", help="gate-level netlist, simulated with the kit's cell models")
+    parser.add_argument("--lef", nargs="+", default=os.environ.get("CHECK_LEFS", "").split(),
+                        help="cell LEF files, whose fill, decap and tap cells get empty models (default: CHECK_LEFS)")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "xprop_reset"),
                         help="folder for the file list, models and log")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds the simulation may take")
@@ -31,7 +34,7 @@ def main():
         if arguments.netlist:
             design = [str(pathlib.Path(arguments.netlist).resolve())]
             models = [path for path in models if pathlib.Path(path).name.startswith("fakeram")]
-            models += cell_models(work)
+            models += cell_models(work, arguments.lef)
             command = "CHECK_SIMULATE_NETLIST"
             mode = "netlist"
         else:
