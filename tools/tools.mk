@@ -12,3 +12,6 @@ export FLOW_HOOKS
 
 # Versions, for the stage stamps
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
+
+# Equivalence check of a netlist against the RTL
+EQUIVALENCE = tools/equiv.sh
