@@ -322,6 +322,32 @@ check-floorplan-bad:
 early: $(BUILD)/placed.odb
 	signoff run signoff/scid.toml --early $(BUILD)/placed.def --out build/signoff-early
 
+# Equivalence check of the flow's last netlist against the RTL
+# scan_en is held low and the scan outputs are left out on both sides,
+# because the scan path exists only in the netlist.
+.PHONY: equiv equiv-bad
+EQUIV_NETLIST ?= $(FINAL)/$(TOP).v
+EQUIV_BUDGET ?= 1200
+EQUIV_SETTINGS = EQUIV_TOP=$(TOP) EQUIV_RTL="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+  EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_CLOCKS="core_clk axi_clk" EQUIV_RESETS="core_rst_n axi_rst_n" \
+  EQUIV_HELD_LOW=scan_en EQUIV_REMOVED_PORTS=scan_out EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET)
+
+$(FINAL)/$(TOP).v: $(FINAL)/$(TOP).gds ;
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	@$(EQUIV_SETTINGS) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(BUILD)/equiv $(EQUIVALENCE)
+
+# The same check must find the wrong gate of a bad netlist
+# Only exit code 1, a difference shown by a trace, counts, because no answer
+# or a refused input says nothing about the check.
+equiv-bad: $(EQUIV_NETLIST) $(NETLIST)
+	@mkdir -p $(BUILD)/equiv-bad
+	@python3 tests/cases/make_bad_netlist.py $(EQUIV_NETLIST) $(BUILD)/equiv-bad/$(TOP).v
+	@status=0; \
+	$(EQUIV_SETTINGS) EQUIV_NETLIST=$(BUILD)/equiv-bad/$(TOP).v EQUIV_DIR=$(BUILD)/equiv-bad/run $(EQUIVALENCE) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check: the equivalence check ended with exit $$status on the bad netlist, where 1 was expected"; exit 1; fi
+	@echo "check: the equivalence check finds the wrong gate, as it must"
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -347,3 +373,4 @@ test-checks:
 ci: test-model test-units test-bench test-checks
 	$(MAKE) place check-floorplan check-floorplan-bad early
 	$(MAKE) check-route check-route-bad
+	$(MAKE) equiv equiv-bad
