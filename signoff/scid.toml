@@ -34,3 +34,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after placement"
+
+# Inputs that the function ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "AXI4-Lite accesses here are whole 32-bit words, so byte address bits 1 and 0 are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "no register has a writable bit above bit 19 (SLOT_LEN is the widest, with 20 bits), so the upper write data and the strobe of byte 3 select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[63]"]
+reason = "bit 63 of the descriptor is reserved and ignored, as the interface specification states"
