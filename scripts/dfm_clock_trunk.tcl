@@ -85,6 +85,8 @@ proc connected_pieces {boxes} {
 # piece counts with the centreline length of its segments.
 set off_length 0
 set on_length 0
+set longest 0
+set pieces_off 0
 set unrouted {}
 set offenders {}
 dict for {net kind} $trunk {
@@ -128,7 +130,10 @@ dict for {net kind} $trunk {
       set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
       if {$span <= $landing_limit} continue
       set net_off [expr {$net_off + $length}]
-      dict lappend offenders [$net getName] [format "%s %.3f um" $layer_name [microns $length]]
+      set longest [expr {max($longest, $span)}]
+      incr pieces_off
+      dict lappend offenders [$net getName] [format "%s %.3f um at (%.3f, %.3f)" $layer_name [microns $length] \
+        [microns [lindex $xs 0]] [microns [lindex $ys 0]]]
     }
   }
   set off_length [expr {$off_length + $net_off}]
@@ -137,6 +142,7 @@ if {[llength $unrouted]} {
   cannot_run "[llength $unrouted] trunk nets have no wire: [join [lrange $unrouted 0 4] {, }]"
 }
 note [format "trunk wire on M6 and M7: %.3f um" [microns $on_length]]
+note [format "%d pieces below M6 longer than a landing, the longest %.3f um across" $pieces_off [microns $longest]]
 set shown 0
 dict for {net_name pieces} $offenders {
   if {[incr shown] > 10} break
