@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] check_common.tcl]
 set trunk_layers {M6 M7}
 
 # Longest via-stack landing, two M6 and M7 pitches
-# A stack from a cell pin to M6 moves by at most one track pitch on each
-# layer to meet the next layer's grid, and the largest pitch below M8 is
-# 0.064 um. With the via enclosures at both ends such a landing stays below
-# 0.128 um, while a real wire on M1 to M5 is longer.
+# A stack that rises in place from a cell pin to M6 moves by at most one
+# track pitch on each layer to meet the next layer's grid, and the largest
+# pitch below M8 is 0.064 um. With the via enclosures at both ends such a
+# landing stays below 0.128 um. A stack that steps aside, past a pair of M5
+# supply straps for example, runs wire below M6, and that wire counts.
 set landing_limit_um 0.128
 
 set block [read_design]
