@@ -282,13 +282,46 @@ via stack. ``make check-route-bad`` rejected
 ``tests/cases/check_route_bad.def`` on 13 counts. ``make picture-routed``
 drew ``scid-routed.png`` from this layout.
 
+Sign-off on this layout
+-----------------------
+
+A whole sign-off run read these final files (DEF, GDS and the synthesized
+netlist of the same build). Every layout and timing check passed, and the
+verdict was FAIL on checks outside the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - Pass, 0 router violations, no open or short, nothing above M7
+   * - drc, lvs
+     - Pass, 52,366 markers in rules that stock blocks break too
+   * - placement, macros, grid
+     - Pass
+   * - slack
+     - Pass, setup +72.9 ps (SS, ``desc_valid``), hold +9.9 ps (FF)
+   * - clocks, electrical, sdc, constrained
+     - Pass, skew 42.5 ps, clock-pin slew 40.9 ps
+   * - ir
+     - Fail, 4.05% on VDD and 4.13% on VSS at ``g_staging[0]`` (at most 3%)
+   * - structure
+     - Fail, 18 unread inputs not listed
+   * - mutants
+     - Open, listed in ``signoff/pending``
+   * - record
+     - Error, ``runs/signoff.csv`` has no row
+
+The sign-off slacks are better than the flow's own (+2.7 ps and +2.0 ps),
+because the flow's repairs and reports aim a few percent beyond sign-off.
+``make signoff``, which builds everything again first, has not been run.
+
 Not checked
 -----------
 
-The sign-off command has not run on this layout. Slacks come from the
-flow's own extraction with the SRAMs' typical views and are estimates.
-Hold at FF meets by 2.0 ps only, and the FF timing model's own session,
-which reads the constraints without driving cells, also gives 2.0 ps. The
-second call of the detailed router has not been exercised. The three macro pairs that abut back to
-back (soft buffers, and staging memories against the west path stack)
-give a note of the router's rule check but no marker.
+Slacks in the flow come from its own extraction with the SRAMs' typical
+views and are estimates. The second call of the detailed router has not
+been exercised. The three macro pairs that abut back to back (soft
+buffers, and staging memories against the west path stack) give a note of
+the router's rule check but no marker.
