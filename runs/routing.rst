@@ -258,7 +258,7 @@ netlist:
      - 0
      - 0
    * - Trunk wire off M6 and M7
-     - 0.000 um
+     - 0.000 um (check of e6db871), 39.292 um (check of c91ce2d)
      - 0
    * - Clock insertion delay, SS
      - 310.4 ps
@@ -276,9 +276,20 @@ netlist:
      - 0 of 16
      - 0
 
-The trunk figure reads zero with the check of e6db871, which takes a
+The trunk figure reads zero with the check of e6db871, which took a
 landing that steps past a pair of M5 straps (up to 0.48 um) as part of a
-via stack. ``make check-route-bad`` rejected
+via stack. The check of c91ce2d counts such steps as trunk wire again, and
+on the same final layout it gives:
+
+::
+
+   dfm_clock_trunk: 225 pieces below M6 longer than a landing, the longest 0.424 um across
+   FAIL: 39.292 um of clock trunk wire off M6 and M7 in 189 of 558 trunk nets (must be 0)
+
+Most of it is the M4 jogs past the M5 straps that the section on clock
+trunks describes, and the figure stands in ``signoff/pending``. Keeping
+trunk pins clear of the straps when the trees are placed is the fix that
+those tries point to. ``make check-route-bad`` rejected
 ``tests/cases/check_route_bad.def`` on 13 counts. ``make picture-routed``
 drew ``scid-routed.png`` from this layout.
 
