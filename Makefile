@@ -160,7 +160,7 @@ cts-modes: $(BUILD)/cts.odb
 clock-skew: $(BUILD)/cts.odb
 	@CHECK_DEF=$(BUILD)/cts.def CHECK_SPEF=$(BUILD)/cts_slow.spef CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_SDC=$(FUNC_SDC) \
 	$$(make --no-print-directory -s -f tools/checks.mk print-CHECK_LAYOUT) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log \
-	  | grep -E '^(FIGURE|PASS|FAIL|clock_skew): '
+	  | grep -E '^(FIGURE |PASS: |FAIL: |clock_skew: )'
 
 # Routing, with timing repair on the global routes
 .PHONY: route eco final picture-routed views check-route check-route-bad final-checks signoff

@@ -101,3 +101,12 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 25,281 um2
+   * - ``signoff_first.rst``, whole sign-off
+     - e53e140
+     - Sign-off, 25 of 32 checks passed
+     - +72.9 ps
+     - 0 ps
+     - +9.9 ps
+     - 0
+     - 0
+     - 25,281 um2
