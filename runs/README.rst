@@ -109,4 +109,4 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - +9.9 ps
      - 0
      - 0
-     - 25,281 um2
+     - 25,131 um2
