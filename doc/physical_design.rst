@@ -226,7 +226,7 @@ Power grid
      - 0.12 um
      - 5.12 um, VSS 0.256 um beside VDD
    * - M6, M7
-     - Single-cut via stacks between M5 and M8 only
+     - Single-cut via stacks between M5 and M8 only, seven to each crossing
      -
      -
    * - M8
@@ -242,15 +242,36 @@ The macros' supply pins on M4 join the M5 straps. The via stacks between M5
 and M8 must not touch a reserved track, so every M5 strap is centred on an
 M7 track two after a reserved one, and every M8 strap on such an M6 track.
 The pitches of 5.12 um and 10.24 um are multiples of four tracks (0.256 um),
-so every crossing falls between reserved tracks, and a single cut keeps the
-stack one track wide. The grid builder also adds short straps where macros
-cut rails off, at positions of its own. The power stage removes their
-stacks to M8 where they touch a reserved track or come nearer to it than
-the layer's spacing, since their M5 strap still joins the rails, and then
-checks that both nets are connected. A stack within the spacing would
-break the rule against the track's routing obstruction. M8 and M9
-get the resistance of the extraction rules (8.4e-3 and 8.9e-3), which
-the platform leaves out.
+so every crossing falls between reserved tracks, and a single cut keeps a
+stack one track wide.
+
+A 1.6 um M8 strap spans seven free M6 bands, and the grid builder places a
+stack on every M6 track across it. The power stage removes each stack that
+lies on a reserved track or nearer to it than the layer's spacing, which
+leaves one stack in the middle of every band, seven to each crossing. A
+stack has one cut on each of V5, V6 and V7. At the sign-off resistances
+(11.8, 8.2 and 8.2 ohm a cut) that is 28.2 ohm, and seven stacks in
+parallel give 4.0 ohm. The grid builder joins the M7 landings of the split
+stacks into one piece, which the removal takes away, so each stack that is
+left gets an M7 patch of the layer's minimum area (0.032 um x 0.070 um).
+
+The stack count is set by the macros, because each one draws its current
+through the few crossings above it. A staging memory (16.72 um x 21.6 um)
+takes 3 mW, or 4.3 mA at 0.7 V, through six crossings. With one stack each,
+the most loaded crossing carried 0.87 mA, which is 24.6 mV of the 21 mV
+that 3% of 0.7 V allows. The M8 run of about 4 um to the nearest M9 strap
+adds about 1.2 mV, and the M5 straps and the memory's M4 pins about
+2.6 mV. With seven stacks the sign-off reads 10.0 mV (1.42%) on VDD and
+10.2 mV (1.45%) on VSS, both at that memory. ``runs/ir_drop.rst`` records
+both runs.
+
+The grid builder also adds short straps where macros cut rails off, at
+positions of its own. The power stage removes their stacks to M8 where they
+touch a reserved track or come nearer to it than the layer's spacing, since
+their M5 strap still joins the rails, and then checks that both nets are
+connected. A stack within the spacing would break the rule against the
+track's routing obstruction. M8 and M9 get the resistance of the
+extraction rules (8.4e-3 and 8.9e-3), which the platform leaves out.
 
 DFM rules
 ---------

@@ -40,6 +40,7 @@ set mesh_width 1.6
 set mesh_m8_pitch 10.24
 set mesh_m9_pitch 20.48
 set mesh_cut_pitch 0.114
+set stack_split_pitch 0.064
 
 # DFM rules
 set padding_min_signal_pins 5

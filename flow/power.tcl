@@ -50,7 +50,10 @@ foreach {name pitch} [list strap $strap_pitch mesh $mesh_m8_pitch] {
 
 # Build the core grid
 # M1 and M2 carry the rails, M5 the straps and M8 with M9 the mesh. M6 and
-# M7 carry only the single-cut stacks between M5 and M8.
+# M7 carry only single-cut stacks between M5 and M8. The stacks are split
+# onto every track across the M8 strap. Three in four lie on or beside a
+# reserved track and are removed below, which leaves one stack in the middle
+# of every free band, seven to each crossing in place of one.
 define_pdn_grid -name core -pins {M9} -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -63,7 +66,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width \
   -pitch $mesh_m9_pitch -offset [expr {$mesh_m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M5 M8} -split_cuts [list M6 $stack_split_pitch M7 $stack_split_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # Join the macros' M4 supply pins to the straps
@@ -133,8 +136,10 @@ proc shape_boxes {shape} {
 }
 
 # Remove stacks that the grid builder added on reserved tracks
-# Its repair of rails that macros cut short adds straps off the planned
-# pitch. Their M5 strap still joins the rails, so only the stack to M8 goes.
+# These are the split stacks off the free band centres, and those of the
+# straps that the builder adds off the planned pitch to repair rails that
+# macros cut short. Such an M5 strap still joins the rails, so only the
+# stack to M8 goes.
 set places {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -148,13 +153,29 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# Sort the places into 1 um buckets, since thousands of stacks are removed
+set bucket_size [ord::microns_to_dbu 1.0]
+set buckets [dict create]
+foreach place $places {
+  lassign $place x y
+  dict lappend buckets "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]" $place
+}
 set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       set layers [lmap box [shape_boxes $shape] {lindex $box 0}]
       if {![llength [lsearch -all -inline -regexp $layers {^M[67]$}]]} continue
-      foreach place $places {
+      set near {}
+      for {set column [expr {[$shape xMin] / $bucket_size}]} {$column <= [$shape xMax] / $bucket_size} {incr column} {
+        for {set row [expr {[$shape yMin] / $bucket_size}]} {$row <= [$shape yMax] / $bucket_size} {incr row} {
+          if {[dict exists $buckets "$column $row"]} {
+            lappend near {*}[dict get $buckets "$column $row"]
+          }
+        }
+      }
+      foreach place $near {
         lassign $place x y
         if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} {
           odb::dbSBox_destroy $shape
@@ -166,6 +187,29 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "power: removed $removed stack shapes on reserved tracks"
+
+# Patch M7 to its minimum area at every stack that is left
+# The grid builder fills the split stacks' M7 as one piece along the crossing,
+# which the removal takes away, and a bare via landing is below the area rule.
+set patch_layer [$tech findLayer M7]
+set width [$patch_layer getWidth]
+set step [expr {2 * [$tech getManufacturingGrid]}]
+set half_length [expr {$step * int(ceil(double([$patch_layer getArea]) / $width / $step)) / 2}]
+set patches 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set layers [lmap box [shape_boxes $shape] {lindex $box 0}]
+      if {"M7" ni $layers || "M8" ni $layers} continue
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire $patch_layer [expr {$x - $width / 2}] [expr {$y - $half_length}] \
+        [expr {$x + $width / 2}] [expr {$y + $half_length}] DRCFILL
+      incr patches
+    }
+  }
+}
+puts "power: $patches stacks from M5 to M8"
 
 # Check that no supply shape touches a reserved track
 set touching 0
