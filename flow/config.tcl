@@ -10,9 +10,9 @@ set clock_layers M6-M7
 set leaf_layers M2-M5
 
 # Floorplan
-# An empty die size is taken from the netlist and the target utilization.
-# The outline is written here as {width height} at RTL freeze.
-set die_size {}
+# The outline was fixed at RTL freeze (49cc79c) from the netlist and the
+# target utilization, and is no longer taken from the netlist.
+set die_size {238.896 170.640}
 set target_utilization 0.56
 set aspect_ratio 1.4
 set core_margin 2.16
