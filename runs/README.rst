@@ -110,3 +110,12 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 25,131 um2
+   * - ``ir_drop.rst``, denser stack grid
+     - c622388
+     - ECO, fill and GDS; power and IR checks
+     - +12.1 ps
+     - 0 ps
+     - +5.1 ps
+     - 0
+     - 0
+     - Not read
