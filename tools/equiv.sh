@@ -56,9 +56,15 @@ EOF
 # at its pin before it reaches the logic, and with fewer ticks most
 # registers stay unset (eqcheck resets lists them). Under golden_x free the
 # netlist must agree whatever value an x of the reference holds, so an x that
-# reaches a compare point fails the proof. Synthesis moves no register, so
-# search moved skips the search for register relations, which on a wrong
-# netlist took the whole budget before a trace was tried.
+# reaches a compare point fails the proof. Search all looks for the
+# relations between the registers of both designs before it looks for a
+# trace. Search moved only pairs registers moved over like gates, and gives
+# up without a trace where a register has no partner. With a wrong gate
+# behind desc_ready in the final netlist, 919 had none, among them clock
+# gates that synthesis infers and register bits that it drops as unread,
+# which the right netlist holds as well, and the check ended with no
+# answer; under search all it showed a trace. The right netlist was proved
+# as fast under either search.
 quoted_list() {
   local text="" item
   for item in "$@"; do
@@ -90,7 +96,7 @@ constants: $(low_map $EQUIV_HELD_LOW)
 reset: $(low_map $EQUIV_RESETS)
 reset_cycles: 4
 hints: ['$stages']
-search: moved
+search: all
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_BUDGET
 report_json: report.json
