@@ -315,8 +315,77 @@ without a trace, or if no case ends with one.
 
    equiv: NOT-EQUIVALENT, 2003 compare points in 70 s
 
-Why 919 registers lose their partner only when a gate is wrong was not
-traced.
+Register search
+---------------
+
+The 919 registers without a partner were then traced on the same final
+netlist (layout of ac7e23d, rebuilt on this machine at ``THREADS=8``). The
+check's report lists 256 of them: the reference's four low bits of
+``u_tracker.e_times_7`` and 252 clock gates of the netlist. The RTL reads
+``e_times_7`` only in ``{k, 4'b0000} <= e_times_7``, whose low four bits
+cannot change the result, so synthesis drops them, and the clock gates are
+the ones that synthesis infers for enables, which the reference does not
+have as registers. Both are in the right netlist as well, whose proof needs
+no pairing of registers. Only when the proof fails does the check pair
+registers to look for a trace, and the moved-register search gives up
+without one where any register has no partner. The remaining 663 are not
+listed by the report, so their names were not read.
+
+The cause therefore lies in the search setting of the job, not in the
+netlist. With ``search: all``, which looks for the relations between the
+registers of both designs before it looks for a trace, the same case ends
+with a trace. The job now uses it, the listed miss is removed from
+``tests/cases/equiv_bad_misses.txt``, and ``equiv-bad`` has to find both
+wrong gates by a trace. ``make equiv equiv-bad`` at ``THREADS=8`` on that
+build, while other jobs used seven more cores, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Search
+     - Result
+     - Check time
+   * - Final, right
+     - Moved (before, in CI on 675caaa)
+     - Equal (exit 0)
+     - 33 s
+   * - Final, right
+     - All
+     - Equal (exit 0)
+     - 41 s
+   * - ``_083958_`` changed, behind ``desc_ready``
+     - Moved (before)
+     - No answer (exit 2), 919 registers without a partner
+     - 97 s
+   * - ``_083958_``
+     - All
+     - Differs at ``llr_ready`` in frame 78 of the trace (exit 1)
+     - 687 s
+   * - ``_103408_`` changed, behind ``axil_bvalid``
+     - Moved (before)
+     - Differs at ``axil_bvalid`` (exit 1)
+     - 89 s
+   * - ``_103408_``
+     - All
+     - Differs at ``axil_bvalid`` in frame 14 (exit 1)
+     - 102 s
+
+::
+
+   equiv: EQUIVALENT, 2003 compare points in 41 s
+   equiv: PASS, scid.v equals the RTL
+   equiv: NOT-EQUIVALENT, 2003 compare points in 687 s
+   check: the equivalence check finds the wrong gate _083958_ behind desc_ready, as it must
+   equiv: NOT-EQUIVALENT, 2003 compare points in 102 s
+   check: the equivalence check finds the wrong gate _103408_ behind axil_bvalid, as it must
+
+The rows marked before ran on the same build with the moved-register
+search, in this order, before the change; the right netlist's row of that
+search comes from CI. The wrong gate behind ``desc_ready`` took 2,665 s of
+processor time and 2.8 GB under ``search: all``, and the budget of 1,200 s
+leaves 1.7 times its time. How the wrong read pointer reaches ``llr_ready``
+in the trace was not followed.
 
 Not checked
 -----------
