@@ -293,15 +293,23 @@ final-checks: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_SS.lib
 # Every stage is built again from the RTL to GDS, the ECO included. The
 # sign-off command and the project's own checks then all run, whatever
 # fails first, and the target fails if any of them did. The whole run
-# writes its figures to runs/signoff.csv.
+# compares its figures with the committed runs/signoff.csv, so a drift
+# from the record fails its record check. signoff-record runs the same
+# build and writes the record instead, after a change that moves the
+# figures; the file is then committed with that change.
+SIGNOFF_RECORD ?=
+.PHONY: signoff-record
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final views
 	@status=0; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) final-checks || status=1; \
-	signoff run signoff/$(TOP).toml --record --out build/signoff || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out build/signoff || status=1; \
 	exit $$status
+
+signoff-record:
+	$(MAKE) signoff SIGNOFF_RECORD=--record
 
 # Layout picture
 # The picture is drawn at 0.25 um a pixel, where the macro names and the
