@@ -3,15 +3,18 @@ Mutant survivors on the RTL
 
 The mutant check of sign-off draws 30 mutants over all modules and 20 more
 in control logic, and the testbench must catch 26 and 14 of them. It has
-run three times on the RTL with ``LIST_SIZE`` 6 and the default draw. The
+run four times on the RTL with ``LIST_SIZE`` 6 and the default draw. The
 first two runs used ``signoff run signoff/scid.toml --only mutants`` on
 commits ad301e7 and 20edfcb, and the second of them had new codewords in the
 ``metric`` run and new descriptors in the ``errors`` run. The third run used
 ``signoff run signoff/scid.toml --only bench,coverage,mutants -j 4`` on
 commit 4d3cb31. By then the RTL had changed twice, in the f/g lane (49cc79c)
 and in the nine array reads that now go through views padded with zeros
-(d4519dd), while the bench was the same as at 20edfcb. The draw follows each
-expression's own text, so all three runs drew the same mutants.
+(d4519dd), while the bench was the same as at 20edfcb. The fourth run used
+``signoff run signoff/scid.toml --only mutants`` on commit fa04da4 with
+``patience = 30`` added (section Time for the proofs), with the RTL and
+bench of 4d3cb31. The draw follows each expression's own text, so all four
+runs drew the same mutants.
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +23,16 @@ expression's own text, so all three runs drew the same mutants.
      - ad301e7
      - 20edfcb
      - 4d3cb31
+     - fa04da4
      - Needed
    * - All modules
      - 23 of 30
      - 24 of 30
      - 24 of 30
+     - 24 of 30
      - 26
    * - Control logic
+     - 15 of 20
      - 15 of 20
      - 15 of 20
      - 15 of 20
@@ -278,6 +284,124 @@ with a short codeword, which the ``errors`` run returns about every 42
 cycles. 131,072 of them take about 5.5 million core cycles, or about two
 minutes of simulation at the 41 us of simulated time per second of that run,
 against 40 s for all runs of the bench together. No short test exists.
+
+Time for the proofs
+-------------------
+
+A survivor is replaced when the check's proof shows it equal to the design,
+or set aside when its analysis shows that it changes only a class that the
+check allows. In every run above these proofs ran under a fixed limit of
+processor time, which the ``.cmd`` file beside each log shows:
+``prlimit --cpu=20`` for the proof (``proofN.log.cmd``) and
+``prlimit --cpu=33`` for each set-aside analysis (``spreadN.log.cmd``),
+at ``patience = 3``. Most of their logs are empty, and the analyses that
+printed were still adding frames when the limit stopped them.
+
+To learn what these proofs need on the 70,886-cell design, the check was
+run again with ``signoff run signoff/scid.toml --only mutants`` on commit
+0c22f81 (patience 3) while a script copied each proof circuit that it
+wrote. The check writes up to five set-aside analyses of one mutant into
+the same file, one after another, and each version was kept. Each proof and
+analysis was then run by hand with the command of its ``.cmd`` file and no
+processor limit, under a wall limit of 1,200 s a proof and 900 s an
+analysis, seven at a time. An analysis that ends with an output asserted
+has found a run in which the mutant changes more than the class allows, and
+one that ends with the property proved sets the mutant aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Set-aside analyses, in the order the check runs them
+     - Outcome
+   * - 0
+     - Undecided at 1,200 s
+     - 1 and 2 undecided at 900 s (frames 44 and 75)
+     - Undecided
+   * - 8
+     - Proved equal after 156 s
+     - 1 and 2 undecided at 900 s (frames 22 and 72)
+     - Proved equal
+   * - 13
+     - Differs in frame 2, after 95 s
+     - 1 and 3 differ (frames 5 and 3, in 7 s); 2 and 4 undecided at 900 s
+       (frames 24 and 19)
+     - Undecided
+   * - 18
+     - Differs in frame 0, after 97 s
+     - 1 and 2 undecided at 900 s (frames 13 and 45)
+     - Undecided
+   * - 26
+     - Undecided at 1,200 s
+     - 1 and 2 undecided at 900 s (frames 53 and 74)
+     - Undecided
+   * - 29
+     - Undecided at 1,200 s
+     - 1, 3 and 4 differ (frames 6, 7 and 32, in 8 s); 2 and 5 undecided
+       at 900 s (frames 2 and 39)
+     - Undecided
+   * - 92
+     - Undecided at 1,200 s
+     - 1 and 3 differ (frame 34 in 7 s, frame 35 in 128 s); 2 undecided at
+       900 s (frame 23)
+     - Undecided
+   * - 102
+     - Undecided at 1,200 s
+     - 1 proved after 232 s; 2 undecided at 900 s (frame 51)
+     - Set aside
+   * - 103
+     - Undecided at 1,200 s
+     - 1 differs (frame 34, in 6 s); 2 and 3 undecided at 900 s (frames 2
+       and 26)
+     - Undecided
+   * - 104
+     - Undecided at 1,200 s
+     - 1 and 2 undecided at 900 s (frames 67 and 80)
+     - Undecided
+   * - 105
+     - Undecided at 1,200 s
+     - 1 undecided at 900 s, still in the reduction before its first frame;
+       2 undecided at 900 s (frame 68)
+     - Undecided
+
+The differences that the proofs of 13 and 18 find lie at the pins of a
+soft-buffer macro and of a clock gate, which the proof counts as outputs.
+No port shows them, as the sections above explain, and the set-aside
+analyses of these two did not finish. No proof or analysis found a
+difference at a port, so no test follows from them.
+
+Only two outcomes change within reach: mutant 8 would be replaced after a
+proof of 156 s and mutant 102 set aside after an analysis of 232 s. The
+help of ``signoff`` says that ``patience`` multiplies every tool's time-out,
+so ``signoff/scid.toml`` now sets ``patience = 30`` (200 s a proof and
+330 s an analysis if it multiplied these limits). The fourth run,
+``signoff run signoff/scid.toml --only mutants`` with that setting on
+commit fa04da4, whose RTL and bench are those of 0c22f81, gave the same
+figures as before::
+
+   OPEN  mutants      1 of 2 items passed, 424 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+All 53 proof and 17 analysis ``.cmd`` files of that run still hold
+``--cpu=20`` and ``--cpu=33``, the limits of patience 3. The command does
+not lengthen these limits as its help says, so no survivor was replaced,
+no mutant was drawn in place of one, and nothing new needed a test. The
+pending row of ``scid:mutants:all`` now starts with ``tool:`` and gives
+these limits, and the sections above stand in for the proofs. A second run
+at another setting was not made, because the limits did not move and none
+of the undecided analyses was close to a verdict.
+
+Had the limits grown, the draw over all modules would still miss its bar:
+mutant 8's replacement could bring it to 25 of 30 at most, since 0, 13,
+18, 26 and 29 stay undecided. In control logic, 102's replacement could
+bring 16 of 20, where 14 are needed.
+
+The three attempts at the all-modules bar are the new codewords of the
+``metric`` run and descriptors of the ``errors`` run (20edfcb, which caught
+mutant 21), the illegal descriptors with every E from 0 to 8 in the
+``errors`` run (which do not catch mutant 29, as expected), and this run
+with longer proofs.
 
 What was not done
 -----------------
