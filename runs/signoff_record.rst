@@ -120,3 +120,50 @@ over all modules fails there, while every other check passed, ``lock`` and
    SIGNOFF FAIL scid (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures equal those of the recorded run.
+
+Whole run after the equivalence and record changes
+--------------------------------------------------
+
+``make signoff`` ran again from a clean checkout of commit 36d0b0a inside
+the project's own folder, with no other large job on the machine. Since
+ac7e23d only the equivalence job's register search, the ``make signoff``
+target (which now compares with ``runs/signoff.csv`` and no longer writes
+it), ``patience = 30`` and the pending row of the mutant item had changed.
+The flow rebuilt every stage in 16 minutes (routing 12 of them), and the
+whole target took 73 minutes and at most 12 GB in one process.
+
+The verdict is SIGNOFF OPEN with 28 checks passed. ``lock`` compared the
+locked files and ``record`` compared all 16 figures with the committed
+record, and both passed. The one open item is the mutant score over all
+modules, whose pending row now starts with ``tool:``
+(``runs/mutants.rst``, section Time for the proofs). The mutant check took
+1,497 s here against 734 s in the recorded run, with the same result, and
+its proof and analysis ``.cmd`` files still hold ``--cpu=20`` and
+``--cpu=33``.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 122 s
+   PASS  coverage     3 of 3 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 411 s
+   PASS  lvs          7 of 7 items passed, 1011 s
+   PASS  gatesim      24 of 24 items passed, 1453 s
+   OPEN  mutants      1 of 2 items passed, 1497 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  slack        36 of 36 items passed, 1578 s
+   PASS  drc          3 of 3 items passed, 1928 s
+   PASS  ir           2 of 2 items passed, 2040 s
+   PASS  routing      5 of 5 items passed, 2197 s
+   PASS  clocks       16 of 16 items passed, 2990 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=128.98 period_ns=0.90422 setup_slack_ns=0.12065 hold_slack_ns=0.010046
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The route check passed in both modes (hold +10.1 ps at FF), and the
+project's own checks gave the figures of the recorded run: reserved-track
+wire 0.000 um, padding violations 0, clock trunk wire off M6 and M7
+0.000 um in 0 of 526 nets, ``core_clk`` skew 59.2 ps and insertion
+368.5 ps, ``axi_clk`` 2.9 ps and 334.3 ps, SLVT 15.71%, 16 chains
+shifting and no control output unknown after reset. The layout equals the
+released one, so the release run was not repeated.
