@@ -155,3 +155,13 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 25,509 um2
+   * - ``signoff_record.rst``, last section, whole sign-off from a clean
+       checkout comparing with the record
+     - 36d0b0a
+     - Sign-off, 28 checks passed, mutants open
+     - +120.7 ps
+     - 0 ps
+     - +10.0 ps
+     - 0
+     - 0
+     - 25,509 um2
