@@ -125,7 +125,9 @@ Whole run after the equivalence and record changes
 --------------------------------------------------
 
 ``make signoff`` ran again from a clean checkout of commit 36d0b0a inside
-the project's own folder, with no other large job on the machine. Since
+the project's own folder. The only other job on the machine was a
+three-minute equivalence run on four threads during its synthesis and
+floorplan. Since
 ac7e23d only the equivalence job's register search, the ``make signoff``
 target (which now compares with ``runs/signoff.csv`` and no longer writes
 it), ``patience = 30`` and the pending row of the mutant item had changed.
