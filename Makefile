@@ -401,7 +401,7 @@ test-units:
 	tests/unit/run_decoder.sh
 
 test-bench:
-	signoff run signoff/scid.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	tests/run_signoff_ci.sh build/signoff-ci
 
 test-checks:
 	tests/run_checks.sh

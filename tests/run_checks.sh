@@ -101,5 +101,21 @@ expect scan_shift_loop 1 '^FAIL: 15 of 16 chains run from scan_in to scan_out' \
 expect scan_shift_no_enable 1 '^FAIL: shift simulation: 1 of 16 chains do not shift' \
   python3 scripts/scan_shift.py --netlist $cases/scan_chains_no_enable.v --work "$work/scan_no_enable"
 
+# The CI run of the sign-off command: one more run only after its own
+# "Text file busy" fault, and never after any other failure
+signoff_stub() {
+  local name=$1 says=$2
+  rm -f "$work/$name.count"
+  env SIGNOFF=$cases/signoff_stub.sh STUB_SAYS=$says STUB_COUNT="$work/$name.count" \
+    tests/run_signoff_ci.sh "$work/$name.out"
+}
+expect signoff_ci_busy_once 0 '^stub call 2: pass' signoff_stub signoff_ci_busy_once busy,pass
+expect signoff_ci_busy_twice 1 '^stub call 2: busy' signoff_stub signoff_ci_busy_twice busy,busy,pass
+expect signoff_ci_other 1 '^SIGNOFF FAIL stub' signoff_stub signoff_ci_other other,pass
+if grep -q '^stub call 2' "$work/signoff_ci_other.log"; then
+  echo "run_checks: signoff_ci_other ran the command again after a failure that is not its own"
+  failed=$((failed + 1))
+fi
+
 echo "run_checks: $((runs - failed)) of $runs as expected, logs in $work"
 (( failed == 0 ))
