@@ -403,6 +403,19 @@ mutant 21), the illegal descriptors with every E from 0 to 8 in the
 ``errors`` run (which do not catch mutant 29, as expected), and this run
 with longer proofs.
 
+The same command, later
+-----------------------
+
+``signoff run signoff/scid.toml --only mutants --out build/signoff-mut6
+-j 6`` on commit 4bca0de, with the same signoff 1.6d and ``patience =
+30``, ran for 544 s beside a CI run of the same commit. It drew the same
+mutants and ended OPEN with the same survivors: 0, 8, 13, 18, 26 and 29 of
+the all-modules draw (24 of 30) and 92, 102, 103, 104 and 105 of the
+control draw (15 of 20), with 10 and 93 set aside by rule. Its 53 proof
+``.cmd`` files still hold ``--cpu=20`` and its 17 analysis ``.cmd`` files
+``--cpu=33``. The command's code sets the proof limit as a constant that
+``patience`` does not scale, so the ``tool:`` row stands.
+
 What was not done
 -----------------
 
