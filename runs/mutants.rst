@@ -413,8 +413,7 @@ mutants and ended OPEN with the same survivors: 0, 8, 13, 18, 26 and 29 of
 the all-modules draw (24 of 30) and 92, 102, 103, 104 and 105 of the
 control draw (15 of 20), with 10 and 93 set aside by rule. Its 53 proof
 ``.cmd`` files still hold ``--cpu=20`` and its 17 analysis ``.cmd`` files
-``--cpu=33``. The command's code sets the proof limit as a constant that
-``patience`` does not scale, so the ``tool:`` row stands.
+``--cpu=33``, as at patience 3, so the ``tool:`` row stands.
 
 What was not done
 -----------------
