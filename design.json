@@ -32,6 +32,7 @@
   "bench": {
     "top": "scid_tb",
     "files": [
+      "tb/scid_idle_pkg.sv",
       "tb/scid_tb.sv"
     ],
     "inc": [],

@@ -109,6 +109,11 @@ module scid_tb;
 
   // Report and finish
   task automatic finish_run();
+    if (scid_idle_pkg::faults > 0) begin
+      errors++;
+      $display("cycle %0d ERROR idle check: %0d faults of the macro and clock-gate models", cycle,
+               scid_idle_pkg::faults);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -594,6 +599,67 @@ module scid_tb;
     r_valid_seen = 1'b0;
   endtask
 
+  // Idle window for the macro and clock-gate models
+
+  // The block is idle from IDLE_CYCLES core cycles after its traffic ends:
+  // no descriptor, LLR beat or result offered, every accepted descriptor and
+  // codeword answered by a result, and no AXI access in flight. A core reset
+  // empties the block, so the window opens at its release.
+  int     idle_descriptors = 0;
+  int     idle_codewords = 0;
+  int     idle_results = 0;
+  logic   idle_partial = 1'b0;
+  logic   idle_axi_busy = 1'b0;
+  longint idle_quiet = 0;
+  longint idle_cycles_seen = 0;
+  int     idle_windows = 0;
+  logic   idle_open = 1'b0;
+
+  always @(posedge core_clk) begin
+    logic busy;
+    if (!core_rst_n) begin
+      idle_descriptors = 0;
+      idle_codewords = 0;
+      idle_results = 0;
+      idle_partial = 1'b0;
+      idle_quiet = scid_idle_pkg::IDLE_CYCLES;
+      idle_open = 1'b0;
+    end else if (core_reset_acted) begin
+      if (desc_valid && desc_ready) begin
+        idle_descriptors++;
+      end
+      if (llr_valid && llr_ready) begin
+        idle_partial = !llr_last;
+        if (llr_last) begin
+          idle_codewords++;
+        end
+      end
+      if (res_valid && res_ready) begin
+        idle_results++;
+      end
+
+      // Hold an AXI access busy through an AXI reset that cancels it
+      idle_axi_busy = axil_awvalid || axil_wvalid || axil_arvalid || axil_bvalid === 1'b1 ||
+                      axil_rvalid === 1'b1 || write_active || read_active || write_queue.size() > 0 ||
+                      read_queue.size() > 0 || (!axi_rst_n && idle_axi_busy);
+      busy = desc_valid || llr_valid || res_valid !== 1'b0 || idle_partial || idle_axi_busy ||
+             idle_descriptors != idle_results || idle_codewords != idle_results;
+      idle_quiet = busy ? 0 : idle_quiet + 1;
+      if (idle_quiet >= scid_idle_pkg::IDLE_CYCLES) begin
+        idle_cycles_seen++;
+        if (!idle_open) begin
+          idle_windows++;
+        end
+        idle_open = 1'b1;
+      end else begin
+        idle_open = 1'b0;
+      end
+    end
+    scid_idle_pkg::window <= idle_open;
+    scid_idle_pkg::quiet_cycles <= idle_quiet;
+    scid_idle_pkg::func_mode <= core_reset_acted && core_rst_n && !scan_en;
+  end
+
   // Command interpreter
 
   // Steps of the interpreter fall between the drivers' falling edge and the next rising edge
@@ -743,6 +809,30 @@ module scid_tb;
     end
   endtask
 
+  // Report the idle checks of the run
+  task automatic check_idle();
+    int unsigned macros_built;
+    macros_built = 10 + list_size / 2;
+    $display("cycle %0d idle check: %0d windows, %0d idle cycles, idle time %0d cycles, longest drain %0d cycles",
+             cycle, idle_windows, idle_cycles_seen, scid_idle_pkg::IDLE_CYCLES, scid_idle_pkg::drain_cycles);
+    if (!idle_open) begin
+      report_error($sformatf("idle check: the block is not idle 200 cycles after the last result (quiet for %0d cycles)",
+                             idle_quiet));
+    end
+    if (scid_idle_pkg::macros != macros_built) begin
+      report_error($sformatf("idle check: %0d macro models report to the testbench, expected %0d",
+                             scid_idle_pkg::macros, macros_built));
+    end else begin
+      $display("cycle %0d idle check: %0d macros observed", cycle, scid_idle_pkg::macros);
+    end
+    if (scid_idle_pkg::gates > 0) begin
+      $display("cycle %0d idle check: %0d clock gates observed", cycle, scid_idle_pkg::gates);
+    end else begin
+      $display("cycle %0d idle check: clock gates not observed, because no gate model in this build reports to the testbench",
+               cycle);
+    end
+  endtask
+
   initial begin : interpreter
     logic [127:0] command;
     logic [7:0]   op;
@@ -810,6 +900,7 @@ module scid_tb;
           if (results_seen != int'(b)) begin
             report_error($sformatf("%0d results seen, expected %0d", results_seen, b));
           end
+          check_idle();
           print_figures();
           finish_run();
 

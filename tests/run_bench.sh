@@ -57,12 +57,24 @@ EOF
 )"
 model_files=(tb/models/*.sv)
 
+# Compile the bench's packages ahead of the models that use them
+package_files=()
+module_files=()
+for path in "${bench_files[@]}"; do
+  if grep -q '^module' "$path"; then
+    module_files+=("$path")
+  else
+    package_files+=("$path")
+  fi
+done
+
 # Build as sign-off does, with the SRAM models
 mkdir -p "$build"
 echo "run_bench: building $bench_top in $build"
 if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MODDUP -Wno-TIMESCALEMOD -j 4 --top-module "$bench_top" --Mdir "$build/obj" \
-    "${model_files[@]}" "${extra[@]}" "${rtl_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1; then
+    "${package_files[@]}" "${model_files[@]}" "${extra[@]}" "${rtl_files[@]}" "${module_files[@]}" \
+    > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20 >&2 || true
   echo "run_bench: build failed, see $build/build.log" >&2
   exit 1

@@ -23,4 +23,21 @@ module fakeram_256x64 (
     end
   end
 
+  // Check the select against the idle window
+  bit idle_reported = 1'b0;
+
+  initial begin
+    scid_idle_pkg::macros++;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      scid_idle_pkg::activity();
+      if (scid_idle_pkg::window) begin
+        scid_idle_pkg::fault($sformatf("%m"), "is selected (ce_in high) while the block is idle", !idle_reported);
+        idle_reported = 1'b1;
+      end
+    end
+  end
+
 endmodule

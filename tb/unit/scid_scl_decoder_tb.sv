@@ -259,6 +259,9 @@ module scid_scl_decoder_tb;
     port_rst_n <= 1'b1;
     @(negedge clk);
     rst_n <= 1'b1;
+
+    // Check every clock gate against its enable from here on
+    scid_idle_pkg::func_mode = 1'b1;
     @(negedge clk);
 
     while ($fscanf(file, "job %d %d %d %h %d %h %d\n", log2n, a, skip, status, pass_flag, payload, timed) == 7) begin
@@ -332,6 +335,12 @@ module scid_scl_decoder_tb;
     end
     if (worst_cycles > 0) begin
       $display("FIGURE decode_cycles_n1024_k88 %0d", worst_cycles);
+    end
+    if (scid_idle_pkg::faults != 0) begin
+      $display("FAIL %0d clock-gate faults in %0d gates", scid_idle_pkg::faults, scid_idle_pkg::gates);
+      errors++;
+    end else begin
+      $display("%0d clock gates passed no clock with their enable low", scid_idle_pkg::gates);
     end
     $display("%0d jobs, %0d failed", jobs_sent, errors);
     if (errors != 0) begin

@@ -17,7 +17,7 @@ for size in $sizes; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module scid_scl_decoder_tb -GLIST_SIZE="$size" \
     --Mdir "$build/obj_$size" -o scid_scl_decoder_tb \
-    "$root/rtl/scid_pkg.sv" \
+    "$root/rtl/scid_pkg.sv" "$root/tb/scid_idle_pkg.sv" \
     "$root/tb/models/fakeram7_64x256.sv" "$root/tb/models/fakeram7_128x64.sv" \
     "$root"/tb/models/ICGx*_ASAP7_75t_L.sv \
     "$root/rtl/scid_clock_gate.sv" "$root/rtl/scid_path_ram.sv" "$root/rtl/scid_staging_ram.sv" \
