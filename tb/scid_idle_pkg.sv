@@ -3,7 +3,7 @@
 package scid_idle_pkg;
 
   // Core cycles from the last traffic to the idle window
-  localparam longint IDLE_CYCLES = 4;
+  localparam longint IDLE_CYCLES = 2;
 
   // Written by the testbench before each core clock edge
   bit     window = 1'b0;
