@@ -400,8 +400,11 @@ test-units:
 	python3 tests/unit/run_combiner.py
 	tests/unit/run_decoder.sh
 
+# The bench runs once more with the project's own clock-gate models, which
+# are the only ones that report to its idle check
 test-bench:
 	tests/run_signoff_ci.sh build/signoff-ci
+	tests/run_bench.sh -j 4
 
 test-checks:
 	tests/run_checks.sh

@@ -101,6 +101,12 @@ expect scan_shift_loop 1 '^FAIL: 15 of 16 chains run from scan_in to scan_out' \
 expect scan_shift_no_enable 1 '^FAIL: shift simulation: 1 of 16 chains do not shift' \
   python3 scripts/scan_shift.py --netlist $cases/scan_chains_no_enable.v --work "$work/scan_no_enable"
 
+# Idle checks of the bench, on scratch copies of the RTL
+expect idle_gate_open 1 '^BENCH FAIL idle check: scid_tb\.dut\.u_decoder\.u_control\.g_frozen\[5\]\.u_gate\.g_x3\.u_icg passes a clock with its enable low' \
+  tests/cases/idle_fault.sh gate "$work/idle_gate"
+expect idle_macro_held 1 '^BENCH FAIL idle check: scid_tb\.dut\.g_staging\[1\]\.u_ram\.u_ram is selected' \
+  tests/cases/idle_fault.sh macro "$work/idle_macro"
+
 # The CI run of the sign-off command: one more run only after its own
 # "Text file busy" fault, and never after any other failure
 signoff_stub() {
