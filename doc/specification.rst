@@ -397,3 +397,42 @@ flip-flop with a synchronous reset, on 16 chains. Chain 15 holds the
 balanced within 5%. Clock gates are integrated cells (``ICGx1`` to
 ``ICGx5``) whose test enable is ``scan_en``. No clock gate drives a macro
 clock pin.
+
+Idle state and clock gating
+---------------------------
+
+The block saves power by deselecting its macros and stopping its gated
+clocks whenever it has nothing to do. The decoder's registers that load only
+in some cycles (the frozen mask, the frozen-node levels, and each path's LLR
+stages, partial sums and result) are clocked through integrated clock gates,
+112 of them as built. In ``func``, no clock gate passes a clock while its
+enable is low, so the test enable of every gate must stay low whenever
+``scan_en`` is low.
+
+The block is idle in these cycles:
+
+- from the first ``core_clk`` edge after ``core_rst_n`` is released, until
+  the first descriptor, LLR beat or AXI access is offered, because the reset
+  ends every job and access;
+- from 2 ``core_clk`` cycles after the traffic ends, until it starts again.
+
+The traffic has ended when no descriptor, LLR beat or result is offered,
+every accepted descriptor and every codeword ended by ``llr_last`` has had
+its result taken, and no AXI access is in flight. An access is in flight
+from the cycle its address or data is offered until its response is taken,
+and through an AXI reset that cancels it.
+
+While the block is idle, no macro has its chip enable (``ce_in``) high at a
+``core_clk`` edge and no clock gate passes a clock. No macro or gate has to
+stay active at idle. The slot counter, the tracker's ageing and the event
+counters use ungated flip-flops and reach no macro.
+
+The idle time of 2 cycles is the drain of a macro access. The soft-buffer
+and staging wrappers register a request and select their macro in the next
+cycle, and the path memories are selected in the cycle of the request. Every
+request that the ports start ends before the port's own response: the decoder
+reads the path memories for the last time before the result is offered, and a
+window read returns data that the macro has already delivered. A window read
+that an AXI reset cancels leaves the core's state machine at the first edge
+that samples the reset, and an AXI reset lasts at least one AXI cycle, so its
+last macro access ends before the reset is released.
