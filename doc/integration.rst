@@ -272,6 +272,15 @@ add, so the chip's grid down to the block's M9 pins may use only what the
 block leaves of the chip's limit. The figures table gives that remainder
 for a limit of 3% per rail.
 
+When the block is idle, no macro is selected and no gated clock runs, from
+the release of ``core_rst_n`` and from 2 ``core_clk`` cycles after the
+last result is taken with no descriptor, LLR beat or AXI access in flight
+(specification, section Idle state and clock gating). Only the ungated
+flip-flops and the clock trees then toggle, so you can budget the block's
+idle power without the macros. The testbench checks the macros' part of
+this rule in every build and the clock gates' part on the RTL with the
+project's own gate models. No idle power figure was run.
+
 Reserved tracks
 ---------------
 

@@ -85,3 +85,46 @@ machines, which only an unused state code reaches.
 The six survivors of the all-modules draw and the five of the control draw,
 with the reason that no short test at the ports tells each one from the
 design, are in the record of mutant survivors on the RTL.
+
+Idle check
+----------
+
+Since commit 512488f every run also checks the idle state of the
+specification (section Idle state and clock gating). The testbench works
+out the idle window from the ports and publishes it in the package
+``scid_idle_pkg``. The three macro models fail a run in which they are
+selected inside the window, and the project's own models of the ``ICGx``
+cells fail a run in which a gate passes a clock with its enable low, or
+pulses inside the window. Each run prints what it saw, for example::
+
+   cycle 27137 idle check: 2 windows, 204 idle cycles, idle time 2 cycles, longest drain 0 cycles
+   cycle 27137 idle check: 13 macros observed
+   cycle 27137 idle check: clock gates not observed, because no gate model in this build reports to the testbench
+
+Most runs have two windows, the cycles after reset before the first access
+and the 200 cycles that each run waits after its last result. The
+``tracker`` run has two more, in its gaps between jobs. The longest drain
+is the latest macro select or gate pulse after the traffic ended, and it is
+0 cycles in every run and build so far. The check adds no cycles to any
+run, so the ``workload`` run and the power window that it gives are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time of all runs
+   * - ``signoff run ... --only design,bench,coverage -j 4``
+     - 512488f (idle time 4)
+     - PASS, 16 of 16
+     - 15.0 s
+   * - ``signoff run ... --only bench,coverage,mutants -j 8``
+     - e9c99c7
+     - PASS, 16 of 16, beside the mutant runs
+     - 17.4 s
+   * - ``tests/run_bench.sh -j 4``, own gate models
+     - e9c99c7
+     - 12 passed
+     - 14.3 s

@@ -3,7 +3,7 @@ Mutant survivors on the RTL
 
 The mutant check of sign-off draws 30 mutants over all modules and 20 more
 in control logic, and the testbench must catch 26 and 14 of them. It has
-run four times on the RTL with ``LIST_SIZE`` 6 and the default draw. The
+run five times on the RTL with ``LIST_SIZE`` 6 and the default draw. The
 first two runs used ``signoff run signoff/scid.toml --only mutants`` on
 commits ad301e7 and 20edfcb, and the second of them had new codewords in the
 ``metric`` run and new descriptors in the ``errors`` run. The third run used
@@ -13,8 +13,11 @@ and in the nine array reads that now go through views padded with zeros
 (d4519dd), while the bench was the same as at 20edfcb. The fourth run used
 ``signoff run signoff/scid.toml --only mutants`` on commit fa04da4 with
 ``patience = 30`` added (section Time for the proofs), with the RTL and
-bench of 4d3cb31. The draw follows each expression's own text, so all four
-runs drew the same mutants.
+bench of 4d3cb31. The fifth run used ``signoff run signoff/scid.toml --only
+bench,coverage,mutants --out build/signoff-idle -j 8`` on commit e9c99c7,
+whose bench checks the idle state through the macro models (section Idle
+check). The draw follows each expression's own text, so all five runs drew
+the same mutants.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +27,17 @@ runs drew the same mutants.
      - 20edfcb
      - 4d3cb31
      - fa04da4
+     - e9c99c7
      - Needed
    * - All modules
      - 23 of 30
      - 24 of 30
      - 24 of 30
      - 24 of 30
+     - 25 of 30
      - 26
    * - Control logic
+     - 15 of 20
      - 15 of 20
      - 15 of 20
      - 15 of 20
@@ -81,7 +87,7 @@ pass on the RTL of 4d3cb31 and take 15.9 s together.
      - All
      - ``scid_soft_buffer_ram.sv:23``, enable of soft buffer 6 stuck at 1
        outside reset
-     - No output changes
+     - No output changes; caught by the idle check since e9c99c7
    * - 18
      - All
      - ``scid_clock_gate.sv:16``, test enable of one stage-8 partial-sum gate
@@ -414,6 +420,107 @@ the all-modules draw (24 of 30) and 92, 102, 103, 104 and 105 of the
 control draw (15 of 20), with 10 and 93 set aside by rule. Its 53 proof
 ``.cmd`` files still hold ``--cpu=20`` and its 17 analysis ``.cmd`` files
 ``--cpu=33``, as at patience 3, so the ``tool:`` row stands.
+
+Idle check
+----------
+
+The fourth attempt at the all-modules bar is of another kind. Mutants 13
+and 18 change the block's power and not its data: one keeps a soft buffer
+selected in every idle cycle, the other keeps a clock gate open. The
+specification now states the idle state (section Idle state and clock
+gating): no macro selected and no gated clock from the release of
+``core_rst_n``, and from 2 core cycles after the traffic ends, and no gate
+that passes a clock with its enable low in ``func``. Every bench run checks
+it after reset, in the gaps between jobs where the run has them, and for
+the 200 cycles that each run already waits after its last result.
+
+The testbench computes the idle window from the ports alone and shares it
+through the package ``scid_idle_pkg``, which the macro models and the
+project's own gate models read. A model that is selected or pulses in the
+window prints ``BENCH FAIL idle check`` with its instance name, and the
+run fails. The sign-off command compiles the bench's package ahead of the
+models that use it, so the same check runs in each of its builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Macros
+     - Clock gates
+   * - RTL (``bench``, ``coverage``), sign-off
+     - All 13 report
+     - Not observed: the kit cells take the command's own models, and the
+       bench may not reach inside the design
+   * - RTL as Yosys reads it (``mutants``)
+     - All 13 report, instances ``g_soft_buffer[0..7]``,
+       ``g_staging[0..1]`` and ``u_decoder.g_macro[0..2]`` of
+       ``mutated.v``
+     - Not observed: 112 ``ICGx1`` to ``ICGx4`` cells with the command's
+       models, and no ``scid_clock_gate`` wrapper after flattening
+   * - Synthesized and final netlists (``gatesim``)
+     - All 13 report
+     - Not observed, as above
+   * - RTL with the project's gate models (``tests/run_bench.sh``, CI)
+     - All 13 report
+     - All 112 report
+   * - Decoder unit testbench (CI)
+     - Path and staging macros
+     - All 112 report, enable check only
+
+A run whose build has no gate model prints "clock gates not observed,
+because no gate model in this build reports to the testbench", and still
+passes. The bench fails a run where fewer macros report than the design has
+(10 plus L/2).
+
+The fifth mutant run caught mutant 13 in the ``errors`` run::
+
+   BENCH FAIL idle check: scid_tb.dut.g_soft_buffer[6].u_ram.u_ram is selected (ce_in high) while the block is idle
+
+and gave 25 of 30 over all modules and 15 of 20 in control logic::
+
+   OPEN  mutants      1 of 2 items passed, 497 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Mutant 93 of the control draw, which the earlier runs set aside by rule,
+is now caught in the ``errors`` run too, and the control figure stays at
+15 of 20. Mutant 18 survives. Its gate is a kit cell inside the design, so
+the sign-off builds have nothing that the bench may observe there. The
+help's rule for it, to set aside a mutant that shows only when a clock
+gate's test pin rises, needs the analysis that stays undecided on this
+design. The mutant's ``.cmd`` line, run by hand on the ``workload`` run of
+that build, passes with "clock gates not observed". The other survivors
+are as before: 0 and 26 (no legal code), 8 (equal), 29 (illegal
+descriptors only), and 92, 102, 103, 104 and 105 of the control draw.
+
+The check was seen to fail on two scratch copies of the RTL with the
+project's gate models, which ``tests/run_checks.sh`` builds each time
+(``tests/cases/idle_fault.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First line of the ``workload`` run
+   * - Test enable of frozen-mask gate 5 tied high
+     - ``BENCH FAIL idle check: scid_tb.dut.u_decoder.u_control.g_frozen[5].u_gate.g_x3.u_icg passes a clock with its enable low``
+   * - Staging macro 1 held enabled
+     - ``BENCH FAIL idle check: scid_tb.dut.g_staging[1].u_ram.u_ram is selected (ce_in high) while the block is idle``
+
+All 12 runs fail on both copies with the bench of e9c99c7
+(``tests/run_bench.sh -j 2``). On the first copy, four runs (``buffers``,
+``combine``, ``errors`` and ``rates``) also report wrong results, since
+that gate, unlike mutant 18's, reloads flags that are still in use. The
+decoder unit testbench at L = 6 fails on the first copy too, with the gate
+fault and a wrong payload in job 9. In the sign-off's builds the first copy
+would be caught only by those wrong results, for the reason given above for
+mutant 18.
+
+With this attempt the item stays open at 25 of 30, its best figure. The
+four attempts are the new codewords and descriptors of 20edfcb, the illegal
+descriptors with every E from 0 to 8, longer limits through ``patience``,
+and the idle check. ``patience`` is back at 2, the smallest whole value
+that keeps each tool of the last whole run within half its time-out,
+because it never reached the proof limits.
 
 What was not done
 -----------------

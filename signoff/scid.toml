@@ -1,8 +1,8 @@
 # Marmolada-SCID sign-off configuration
 include = "signoff/scid.limits.toml"
 design = "design.json"
-# patience: for the mutant proofs, which need more than the 20 s a proof and 33 s an analysis seen at 3 (by hand, mutant 8 was proved equal after 156 s and 102 set aside after 232 s); signoff 1.6d keeps those limits at 30 too (runs/mutants.rst, Time for the proofs)
-patience = 30
+# patience: the longest tool of the last whole run, the gatesim run of the workload from all ones, took 671 s of its 20 min, so 2 keeps every tool within half its time-out
+patience = 2
 
 [files]
 synth = "build/flow/synth/scid.v"
