@@ -128,3 +128,8 @@ unchanged.
      - e9c99c7
      - 12 passed
      - 14.3 s
+   * - ``signoff run ... --only gatesim -j 6``, synthesized and final
+       netlists of the unchanged RTL in ``build/flow``
+     - e9c99c7
+     - PASS, 24 of 24, 96 runs, all 13 macros in each
+     - 916 s for the check
