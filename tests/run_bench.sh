@@ -116,7 +116,7 @@ run_one() {
   else
     verdict=FAIL
   fi
-  printf '%-28s %-5s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
+  printf '%-28s %-5s %6.1f s  %s\n' "$name" "$verdict" "$(awk -v a="$end" -v b="$start" 'BEGIN { print a - b }')" \
     "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')" > "$log.summary"
   cat "$log.summary"
 }
@@ -133,7 +133,7 @@ for entry in "${selected[@]}"; do
   fi
 done
 wait
-total=$(echo "$(date +%s.%N) - $start_all" | bc)
+total=$(awk -v a="$(date +%s.%N)" -v b="$start_all" 'BEGIN { print a - b }')
 
 # Sum up
 failed=0
@@ -142,11 +142,11 @@ for entry in "${selected[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   summary=$(cat "$build/$name.log.summary")
   [[ $summary == *" FAIL "* ]] && failed=$((failed + 1))
-  seconds=$(echo "$seconds + $(echo "$summary" | awk '{print $3}')" | bc)
+  seconds=$(awk -v a="$seconds" -v b="$(echo "$summary" | awk '{print $3}')" 'BEGIN { print a + b }')
 done
 printf 'run_bench: %d passed, %d failed, %.1f s of runs (%.1f s wall)\n' \
   $(( ${#selected[@]} - failed )) "$failed" "$seconds" "$total"
-if (( $(echo "$seconds > $budget_seconds" | bc) )); then
+if awk -v a="$seconds" -v b="$budget_seconds" 'BEGIN { exit !(a > b) }'; then
   echo "run_bench: the runs take longer than the bench's budget of $budget_seconds s" >&2
   exit 1
 fi
