@@ -481,6 +481,9 @@ and gave 25 of 30 over all modules and 15 of 20 in control logic::
    OPEN  mutants      1 of 2 items passed, 497 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
+The run was made at ``patience = 30``, and its 52 proof and 14 analysis
+``.cmd`` files still hold ``--cpu=20`` and ``--cpu=33``.
+
 Mutant 93 of the control draw, which the earlier runs set aside by rule,
 is now caught in the ``errors`` run too, and the control figure stays at
 15 of 20. Mutant 18 survives. Its gate is a kit cell inside the design, so
