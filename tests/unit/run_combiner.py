@@ -47,6 +47,7 @@ def main():
     print(f"combiner: wrote {len(cases)} cases", flush=True)
 
     sources = unit_common.rtl("scid_pkg", "scid_soft_buffer_ram", "scid_staging_ram", "scid_combiner")
+    sources += [str(unit_common.ROOT / "tb" / "scid_idle_pkg.sv")]
     sources += [str(unit_common.ROOT / "tb" / "models" / "fakeram_256x64.sv"),
                 str(unit_common.ROOT / "tb" / "models" / "fakeram7_128x64.sv"),
                 str(unit_common.ROOT / "tb" / "unit" / "scid_combiner_tb.sv")]

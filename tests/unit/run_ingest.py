@@ -74,6 +74,7 @@ def main():
     print(f"ingest: wrote {args.count} cases", flush=True)
 
     sources = unit_common.rtl("scid_pkg", "scid_staging_ram", "scid_ingest")
+    sources += [str(unit_common.ROOT / "tb" / "scid_idle_pkg.sv")]
     sources += [str(unit_common.ROOT / "tb" / "models" / "fakeram7_128x64.sv"),
                 str(unit_common.ROOT / "tb" / "unit" / "scid_ingest_tb.sv")]
     unit_common.build_and_run("scid_ingest_tb", sources, folder, [f"+beats={beat_path}", f"+cases={case_path}"])
