@@ -156,7 +156,9 @@ def main():
     chain_file = work / "chains.txt"
     chain_file.write_text("".join(f"{chain} {len(flops)} {inversion}\n"
                                   for chain, (flops, inversion, problem) in enumerate(chains)))
-    models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("fakeram*.sv"))
+    # The SRAM models report to the testbench's idle-check package, which comes first.
+    models = [str(ROOT / "tb" / "scid_idle_pkg.sv")]
+    models += sorted(str(path) for path in (ROOT / "tb" / "models").glob("fakeram*.sv"))
     try:
         models += cell_models(work, arguments.lef)
     except InputError as error:

@@ -29,11 +29,13 @@ def main():
     # Collect the design and its models
     # RTL runs take the project's models of the SRAMs and clock gates, and
     # netlist runs the SRAM models with the kit's cells.
-    models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
+    # The models report to the testbench's idle-check package, which comes first.
+    models = [str(ROOT / "tb" / "scid_idle_pkg.sv")]
+    models += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
     try:
         if arguments.netlist:
             design = [str(pathlib.Path(arguments.netlist).resolve())]
-            models = [path for path in models if pathlib.Path(path).name.startswith("fakeram")]
+            models = [path for path in models if not pathlib.Path(path).name.startswith("ICG")]
             models += cell_models(work, arguments.lef)
             command = "CHECK_SIMULATE_NETLIST"
             mode = "netlist"
