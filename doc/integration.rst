@@ -377,12 +377,12 @@ apply the chip's derates to their arcs as to any cell's.
 Open items
 ----------
 
-The whole sign-off of the final layout passed 26 checks, among them
-timing in both modes at SS, TT and FF, DRC, LVS, the power grid and the
-static IR drop, and left one check open. The mutant score over all modules
-(24 of 30 caught, 26 needed) is the only item in ``signoff/pending``, and
-Mutant survivors on the RTL (``runs/mutants.rst``) gives its cause. The
-block is not signed off while it stays open.
+The whole sign-off of the final layout passed 28 checks in its last run,
+among them timing in both modes at SS, TT and FF, DRC, LVS, the power grid
+and the static IR drop, and left one check open. The mutant score over all
+modules (25 of 30 caught, 26 needed) is the only item in
+``signoff/pending``, and Mutant survivors on the RTL (``runs/mutants.rst``)
+gives its cause. The block is not signed off while it stays open.
 
 The DRC deck ran on 87 of the die's 432 windows, as the sign-off command
 draws them, and the LVS traced the metal and vias to the cells' pins,

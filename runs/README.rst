@@ -155,10 +155,20 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 25,509 um2
-   * - ``signoff_record.rst``, last section, whole sign-off from a clean
-       checkout comparing with the record
+   * - ``signoff_record.rst``, section Whole run after the equivalence
+       and record changes
      - 36d0b0a
      - Sign-off, 28 checks passed, mutants open
+     - +120.7 ps
+     - 0 ps
+     - +10.0 ps
+     - 0
+     - 0
+     - 25,509 um2
+   * - ``signoff_record.rst``, last section, whole sign-off with the idle
+       check
+     - 9b33f0b
+     - Sign-off, 28 checks passed, mutants open (25 of 30)
      - +120.7 ps
      - 0 ps
      - +10.0 ps

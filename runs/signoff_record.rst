@@ -169,3 +169,60 @@ wire 0.000 um, padding violations 0, clock trunk wire off M6 and M7
 368.5 ps, ``axi_clk`` 2.9 ps and 334.3 ps, SLVT 15.71%, 16 chains
 shifting and no control output unknown after reset. The layout equals the
 released one, so the release run was not repeated.
+
+Whole run with the idle check
+-----------------------------
+
+``make signoff`` ran from a clean clone of commit 9b33f0b, beside the
+project's folder so that ``lock`` could compare the locked files, with no
+other job on the machine. Since 36d0b0a the bench checks the idle state
+through the macro models (``runs/bench.rst``, section Idle check), the
+reset and scan-shift simulations compile the package that those models
+use, ``patience`` is 2 and the mutant item's pending row was rewritten. The
+RTL, constraints and flow did not change. The flow rebuilt every stage in
+14 minutes (routing 10 of them), and the whole target took 64 minutes and
+at most 12.0 GB in one process.
+
+A first attempt, on commit cbaf20f, was stopped during routing, when a
+separate run of the reset simulation on the final netlist showed that it
+could not build the SRAM models without the package. Commit 9b33f0b fixed
+that script and the scan-shift simulation. A second attempt, on 9b33f0b
+in a clone outside the project's folder, was stopped after 25 minutes
+because ``lock`` had no locked files to compare there.
+
+The verdict is SIGNOFF OPEN with 28 checks passed, ``lock`` and
+``record`` among them. ``record`` compared all 16 figures with the
+committed record, so none moved and the record was not renewed. The
+power figure is 128.98 mW as before, because the idle windows lie in the
+200 cycles that each run already waited after its last result and the
+``workload`` run has the same length. The one open item is the mutant
+score over all modules, now 25 of 30, with mutant 13 caught by the idle
+check (``runs/mutants.rst``, section Idle check).
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 458 s
+   OPEN  mutants      1 of 2 items passed, 606 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  lvs          7 of 7 items passed, 917 s
+   PASS  slack        36 of 36 items passed, 1415 s
+   PASS  gatesim      24 of 24 items passed, 1431 s
+   PASS  drc          3 of 3 items passed, 1703 s
+   PASS  power        4 of 4 items passed, 1729 s
+   PASS  routing      5 of 5 items passed, 1876 s
+   PASS  ir           2 of 2 items passed, 1959 s
+   PASS  clocks       16 of 16 items passed, 2584 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=128.98 period_ns=0.90422 setup_slack_ns=0.12065 hold_slack_ns=0.010046
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The route check passed in both modes (hold +10.1 ps at FF), and the
+project's own checks gave the figures of the recorded run: reserved-track
+wire 0.000 um, padding violations 0, clock trunk wire off M6 and M7
+0.000 um in 0 of 526 nets, ``core_clk`` skew 59.2 ps and insertion
+368.5 ps, ``axi_clk`` 2.9 ps and 334.3 ps, SLVT 15.71%, 16 chains
+shifting and no control output unknown after reset. The verdict is not
+SIGNOFF PASS, so the release bars were not run and no release was made.
