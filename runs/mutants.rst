@@ -497,6 +497,7 @@ descriptors only), and 92, 102, 103, 104 and 105 of the control draw.
 
 The check was seen to fail on two scratch copies of the RTL with the
 project's gate models, which ``tests/run_checks.sh`` builds each time
+with a third copy (22 of 22 runs as expected)
 (``tests/cases/idle_fault.sh``):
 
 .. list-table::
@@ -509,7 +510,12 @@ project's gate models, which ``tests/run_checks.sh`` builds each time
    * - Staging macro 1 held enabled
      - ``BENCH FAIL idle check: scid_tb.dut.g_staging[1].u_ram.u_ram is selected (ce_in high) while the block is idle``
 
-All 12 runs fail on both copies with the bench of e9c99c7
+A third copy, whose path-memory model no longer reports to the package,
+fails with ``ERROR idle check: 10 macro models report to the testbench,
+expected 13``. The check that the block is idle 200 cycles after the last
+result has not been seen to fail.
+
+All 12 runs fail on the first two copies with the bench of e9c99c7
 (``tests/run_bench.sh -j 2``). On the first copy, four runs (``buffers``,
 ``combine``, ``errors`` and ``rates``) also report wrong results, since
 that gate, unlike mutant 18's, reloads flags that are still in use. The

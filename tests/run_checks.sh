@@ -106,6 +106,8 @@ expect idle_gate_open 1 '^BENCH FAIL idle check: scid_tb\.dut\.u_decoder\.u_cont
   tests/cases/idle_fault.sh gate "$work/idle_gate"
 expect idle_macro_held 1 '^BENCH FAIL idle check: scid_tb\.dut\.g_staging\[1\]\.u_ram\.u_ram is selected' \
   tests/cases/idle_fault.sh macro "$work/idle_macro"
+expect idle_macro_silent 1 'ERROR idle check: 10 macro models report to the testbench, expected 13' \
+  tests/cases/idle_fault.sh silent "$work/idle_silent"
 
 # The CI run of the sign-off command: one more run only after its own
 # "Text file busy" fault, and never after any other failure

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Bench run on a scratch copy of the RTL with one idle fault
 #
-# gate:  the test enable of frozen-mask gate 5 tied high
-# macro: the enable of staging macro 1 held high
-# Usage: tests/cases/idle_fault.sh gate|macro FOLDER
+# gate:   the test enable of frozen-mask gate 5 tied high
+# macro:  the enable of staging macro 1 held high
+# silent: the path-memory model no longer reports to the testbench
+# Usage: tests/cases/idle_fault.sh gate|macro|silent FOLDER
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-kind=${1:?usage: idle_fault.sh gate|macro FOLDER}
-copy=${2:?usage: idle_fault.sh gate|macro FOLDER}
+kind=${1:?usage: idle_fault.sh gate|macro|silent FOLDER}
+copy=${2:?usage: idle_fault.sh gate|macro|silent FOLDER}
 
 # Copy the sources that the bench builds from
 rm -rf "$copy"
@@ -29,6 +30,11 @@ case $kind in
     from="enable = decoder_staging_read && (decoder_staging == 1'(macro));"
     to="enable = decoder_staging_read && (decoder_staging == 1'(macro)) || macro == 1;"
     ;;
+  silent)
+    file=tb/models/fakeram7_64x256.sv
+    from="scid_idle_pkg::macros++;"
+    to="// scid_idle_pkg::macros++;"
+    ;;
   *)
     echo "idle_fault: no fault named $kind" >&2
     exit 2
@@ -47,5 +53,5 @@ echo "idle_fault: $file of the copy has $to"
 # Run the workload and show the first idle fault
 status=0
 (cd "$copy" && BENCH_BUILD="$copy/build" tests/run_bench.sh -t workload) || status=$?
-grep -h "idle check" "$copy/build/test=workload.log" | head -3
+grep -h "idle check" "$copy/build/test=workload.log" | grep -v "observed" | head -3
 exit $status
