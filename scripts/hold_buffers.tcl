@@ -327,44 +327,25 @@ proc divergence {launch capture} {
   return [list other_branches $point]
 }
 
-# Find the worst functional hold path to the endpoints of each buffer
-# Ports at either end are classed as port paths.
-note "finding the worst hold path to each functional endpoint"
-set functional_pins [dict create]
-dict for {name endpoints} $endpoints_of {
+# Find the worst functional hold path through each buffer
+# With scan_en held low by the functional constraints, no path through a
+# buffer of both modes reaches a scan input here.
+note "finding the worst functional hold path through each buffer"
+set through_path [dict create]
+set timed 0
+foreach inst $hold_insts {
+  set name [$inst getName]
   if {[dict get $mode_of $name] ni {functional both}} continue
-  foreach endpoint $endpoints {
-    if {[endpoint_kind $endpoint] ne "functional"} continue
-    lassign $endpoint type pin_name
-    dict set functional_pins $endpoint 1
+  set ends [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} continue
+  set path_end [lindex $ends 0]
+  dict set through_path $name [list [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  if {[incr timed] % 2000 == 0} {
+    note "$timed buffers timed"
   }
 }
-set pin_objects {}
-set port_objects {}
-foreach endpoint [dict keys $functional_pins] {
-  lassign $endpoint type name
-  if {$type eq "port"} {
-    lappend port_objects [get_ports $name]
-  } else {
-    set object [get_pins -quiet $name]
-    if {$object eq ""} {
-      cannot_run "the timer has no pin $name"
-    }
-    lappend pin_objects $object
-  }
-}
-set worst_path [dict create]
-set targets [concat $pin_objects $port_objects]
-if {[llength $targets]} {
-  set ends [find_timing_paths -path_delay min -to $targets -endpoint_path_count 1 -group_path_count [expr {[llength $targets] * 2}]]
-  foreach path_end $ends {
-    set end_pin [get_full_name [get_property $path_end endpoint]]
-    set start_pin [get_full_name [get_property $path_end startpoint]]
-    set slack [get_property $path_end slack]
-    dict set worst_path [string map {\\ {}} $end_pin] [list [string map {\\ {}} $start_pin] $slack]
-  }
-}
-note "[dict size $worst_path] of [llength $targets] functional endpoints have a timed hold path"
+note "$timed functional buffers lie on a timed hold path"
 
 # Find the launch of each shift buffer's chain link
 # The scan input is walked back through buffers and inverters to the
@@ -434,19 +415,8 @@ foreach inst $hold_insts {
   set mode [dict get $mode_of $name]
   set pair ""
   if {$mode in {functional both}} {
-    set best ""
-    foreach endpoint [dict get $endpoints_of $name] {
-      if {[endpoint_kind $endpoint] ne "functional"} continue
-      set end_name [lindex $endpoint 1]
-      set key [string map {\\ {}} $end_name]
-      if {![dict exists $worst_path $key]} continue
-      lassign [dict get $worst_path $key] start_name slack
-      if {$best eq "" || $slack < [lindex $best 2]} {
-        set best [list $start_name $end_name $slack]
-      }
-    }
-    if {$best ne ""} {
-      lassign $best start_name end_name slack
+    if {[dict exists $through_path $name]} {
+      lassign [dict get $through_path $name] start_name end_name slack
       if {[string first / $start_name] < 0} {
         set launch port:$start_name
       } else {
@@ -495,6 +465,7 @@ dict for {name pair} $pairs {
 }
 
 # Report the worst hold path of each functional class in full
+# Paths into macros are reported apart from those between registers.
 note "writing the worst path of each functional class"
 set worst_of_class [dict create]
 dict for {name pair} $pairs {
@@ -502,6 +473,9 @@ dict for {name pair} $pairs {
   lassign $pair kind launch capture slack end_name
   if {$kind ne "functional" || $slack eq ""} continue
   set class [lindex [dict get $class_of $name] 0]
+  if {[string match */clk $capture]} {
+    append class _macro
+  }
   if {![dict exists $worst_of_class $class] || $slack < [lindex [dict get $worst_of_class $class] 0]} {
     dict set worst_of_class $class [list $slack $launch $capture $end_name]
   }

@@ -83,6 +83,14 @@ expect clock_skew 1 '^FAIL: core_clk insertion delay 4[0-9][0-9]\.[0-9] ps' \
   env CHECK_DEF=$cases/clock_skew_bad.def CHECK_SDC=$cases/clock_skew_bad.sdc CHECK_SPEF=$cases/clock_skew_bad.spef \
   $layout scripts/clock_skew.tcl
 
+# Hold-buffer count on layouts that cannot be read
+expect hold_buffers_missing 2 '^FAIL: hold_buffers cannot run: CHECK_DEF names [^ ]*missing\.def, which cannot be read' \
+  env CHECK_DEF=$cases/missing.def CHECK_STAGE_DEFS="cts $cases/clock_skew_bad.def" $layout scripts/hold_buffers.tcl
+expect hold_buffers_not_def 2 '^FAIL: hold_buffers cannot run: reading [^ ]*clock_skew_bad\.sdc' \
+  env CHECK_DEF=$cases/clock_skew_bad.sdc CHECK_STAGE_DEFS="cts $cases/clock_skew_bad.def" $layout scripts/hold_buffers.tcl
+expect hold_buffers_stage_not_def 2 '^FAIL: hold_buffers cannot run: stage DEF [^ ]*outline_bad\.v has no COMPONENTS section' \
+  env CHECK_DEF=$cases/clock_skew_bad.def CHECK_STAGE_DEFS="cts $cases/outline_bad.v" $layout scripts/hold_buffers.tcl
+
 # Netlist and DEF checks
 expect vt_share 1 '^FAIL: SLVT share 37\.50% of 8 cells' \
   python3 scripts/vt_share.py --def $cases/vt_share_bad.def
