@@ -286,7 +286,7 @@ check-route-bad:
 # Each check runs even when an earlier one failed, and the target fails if
 # any did.
 CHECK_LAYOUT_COMMAND = $$(make --no-print-directory -s -f tools/checks.mk print-CHECK_LAYOUT)
-final-checks: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_SS.lib
+final-checks: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
 	@status=0; \
 	for check in dfm_reserved_tracks dfm_padding dfm_clock_trunk; do \
 	  CHECK_DEF=$(FINAL)/$(TOP).def $(CHECK_LAYOUT_COMMAND) scripts/$$check.tcl > $(BUILD)/logs/$$check.log 2>&1 || status=1; \
@@ -300,6 +300,7 @@ final-checks: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_SS.lib
 	python3 scripts/outline.py --def $(BUILD)/floorplan.def --netlist $(NETLIST) || status=1; \
 	python3 scripts/xprop_reset.py --netlist $(FINAL)/$(TOP).v --work $(BUILD)/checks/xprop_reset || status=1; \
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --work $(BUILD)/checks/scan_shift || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	exit $$status
 
 # Sign-off from a clean build
@@ -422,7 +423,17 @@ test-bench:
 test-checks:
 	tests/run_checks.sh
 
-ci: test-model test-units test-bench test-checks
-	$(MAKE) place check-floorplan check-floorplan-bad early
-	$(MAKE) check-route check-route-bad
-	$(MAKE) equiv equiv-bad
+# CI runs the tests and the layout side by side, each in order, at pinned
+# thread counts: the sign-off checks of the RTL on SIGNOFF_JOBS cores and
+# the flow on THREADS, which together stay within the machine's cores.
+.PHONY: ci-tests ci-layout
+ci:
+	$(MAKE) -j 2 ci-tests ci-layout
+
+ci-tests:
+	$(MAKE) -j 1 test-model test-units test-bench test-checks
+
+ci-layout:
+	$(MAKE) -j 1 place check-floorplan check-floorplan-bad early
+	$(MAKE) -j 1 check-route check-route-bad
+	$(MAKE) -j 1 equiv equiv-bad

@@ -65,10 +65,18 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 32
 
 # Clock trees
-# The skew cap of 60 ps keeps 20 ps for routing. The mean insertion delays
-# of the two clocks are brought within 10 ps by buffers at the earlier root.
-set tree_max_skew 40
+# The tree is held to 25 ps of skew, because routing added up to 18 ps to
+# it and 10 ps of the 60 ps cap stay for ECOs. The mean insertion delays of
+# the two clocks are brought within 10 ps by buffers at the earlier root. A
+# strong root buffer at the port drives the trunk, where four small ones
+# took 176 ps before the first large buffer.
+set tree_max_skew 25
 set tree_max_slew 60
+set tree_root_buffer BUFx12f_ASAP7_75t_SL
+# The tree keeps to SLVT buffers, whose delay is about two thirds of LVT's,
+# because the tree builder otherwise takes one LVT family and the deeper
+# tree broke the insertion cap.
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_buffer_distance 80
 set tree_cluster_diameter 20
 set tree_macro_buffer BUFx4f_ASAP7_75t_SL
@@ -83,15 +91,39 @@ set tree_balance_buffers 12
 set tree_pin_spacing 2.0
 set tree_stack_reach 0.8
 
-# Repair after the trees
-set cts_setup_margin 0
-set cts_hold_margin 5
+# Timing margins
+# The sign-off times the extracted wires by the tables alone, and the flow
+# reads its view within 0.5 ps after routing, so each margin below covers a
+# stated gap. Setup keeps 45 ps (5% of the period) at the sign-off as the
+# allowance for crosstalk, which neither the flow nor the sign-off times.
+# The stages before routing aim 15 ps further, because single paths move
+# from the placement estimate to the extracted wires: of the 2,714 ends
+# within 250 ps of failing, 5% lost over 20 ps and the worst 53 ps, while
+# the worst slack gained 9 ps. The routed stages repair the rest.
+set crosstalk_allowance 45
+set estimate_guard 15
+set place_setup_margin [expr {$crosstalk_allowance + $estimate_guard}]
+set cts_setup_margin [expr {$crosstalk_allowance + $estimate_guard}]
+set route_setup_margin [expr {$crosstalk_allowance + $estimate_guard}]
+set eco_setup_margin [expr {$crosstalk_allowance + 1}]
 
-# Routing and ECO
-# Hold is repaired to a small margin only, because the repairs already pad
-# ends that meet hold narrowly for coupling.
-set route_setup_margin 0
-set route_hold_margin 2
+# Hold is repaired to no margin before routing, because the routed stages
+# repair what the real wires leave. The ECO keeps 1 ps for the 0.5 ps
+# between the flow's view and the sign-off's. Hold may read a few ps worse
+# in the chip's flat timing than in the block alone, and the
+# specification's 8 ps of hold uncertainty stands for that.
+set cts_hold_margin 0
+set route_hold_margin 0
+set eco_hold_margin 1
+
+# Hold repair may use the kit's delay cells
+# They give two to three times the delay of a BUFx2 in the same area, and
+# the 50 ps hold time of the macro inputs otherwise takes chains of four or
+# five buffers. Every other step keeps them out with the other fractional
+# drives.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
 set route_calls 3
 
 # Route the trunks again
@@ -102,13 +134,6 @@ set route_trunk_reach 0.3
 set route_trunk_rounds 4
 
 set eco_rounds 3
-set eco_setup_margin 2
-
-# Leave hold margin for the chip
-# Timed flat inside the chip, the block's hold paths read 4 to 6 ps worse
-# than the block alone, so the ECO repairs hold to 10 ps in the sign-off's
-# view.
-set eco_hold_margin 10
 
 # Fill
 # Every threshold flavour needs fillers of its own implant.

@@ -51,13 +51,13 @@ report_corners tree
 # Repair slew and load, then setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 
 # Repair setup and hold once more
 # Hold repair moves cells to make room for its buffers, which cost the
 # worst path 12 ps. A second round takes that back and 10 ps more.
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

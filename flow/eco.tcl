@@ -67,7 +67,7 @@ while {$rounds < $eco_rounds && $gain > 0.5 && ([setup_missed] || [hold_missed] 
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[hold_missed]} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
   }
 
   # Lock the cells that kept their master and place

@@ -16,7 +16,7 @@ detailed_placement
 
 # Repair setup on ideal clocks
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

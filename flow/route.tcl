@@ -22,7 +22,7 @@ report_stage_timing global
 # Repair timing on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt

@@ -151,6 +151,13 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Repair hold with the kit's delay cells freed
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir

@@ -35,7 +35,8 @@ detailed_placement
 # them off the tracks beside a reserved one, which leaves one track in four
 # and makes their via stacks jog below M6 to reach it.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $tree_max_skew -max_slew $tree_max_slew -apply_ndr none \
+clock_tree_synthesis -max_skew $tree_max_skew -max_slew $tree_max_slew -apply_ndr none -root_buf $tree_root_buffer \
+  -buf_list $tree_buffers \
   -distance_between_buffers $tree_buffer_distance -sink_clustering_max_diameter $tree_cluster_diameter
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -157,6 +158,28 @@ foreach inst [$block getInsts] {
   set position [[odb::dbIntProperty_find $inst scan_position] getValue]
   dict lappend chains $chain [list $position [[$inst findITerm CLK] getNet] $inst]
 }
+proc mean_x {insts} {
+  set xs [lmap inst $insts {[$inst getBBox] xMin}]
+  expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}
+}
+
+# Return the clock gate above a leaf net, or the root net of an ungated one
+proc leaf_gate {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+# A chain takes the leaf nets of one clock gate one after the other, so
+# that most of its changes of leaf net stay behind one gate, where the
+# clock paths part late and share most of their derated delay.
 set leaf_changes 0
 dict for {chain members} $chains {
   set groups {}
@@ -164,13 +187,18 @@ dict for {chain members} $chains {
     lassign $member position net inst
     dict lappend groups $net $inst
   }
-  set ranked [lmap {net group} $groups {
-    set xs [lmap inst $group {[$inst getBBox] xMin}]
-    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $group
+  set gates {}
+  dict for {net group} $groups {
+    dict lappend gates [leaf_gate $net] [list [mean_x $group] $group]
+  }
+  set ranked [lmap {gate leaves} $gates {
+    list [mean_x [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]] $leaves
   }]
   set order {}
   foreach entry [lsort -real -index 0 $ranked] {
-    lappend order {*}[lindex $entry 1]
+    foreach leaf [lsort -real -index 0 [lindex $entry 1]] {
+      lappend order {*}[lindex $leaf 1]
+    }
   }
   set previous [$block findNet scan_head_$chain]
   set last_net ""

@@ -11,21 +11,22 @@
 #
 # Usage: tests/run_signoff_ci.sh OUT [GROUPS]
 # SIGNOFF names the command (default signoff), for the bad-input runs of
-# tests/run_checks.sh.
+# tests/run_checks.sh, and SIGNOFF_JOBS its cores (default 6).
 
 set -uo pipefail
 
 out=${1:?usage: run_signoff_ci.sh OUT [GROUPS]}
 groups=${2:-lock,design,bench,coverage,mutants}
 command=${SIGNOFF:-signoff}
+jobs=${SIGNOFF_JOBS:-6}
 busy='the bench did not start: prlimit: failed to execute [^ ]+: Text file busy'
 
 mkdir -p "$out"
 log=$(mktemp)
 trap 'rm -f "$log"' EXIT
 for attempt in 1 2; do
-  echo "signoff run signoff/scid.toml --only $groups --out $out"
-  $command run signoff/scid.toml --only "$groups" --out "$out" 2>&1 | tee "$log"
+  echo "signoff run signoff/scid.toml --only $groups --out $out -j $jobs"
+  $command run signoff/scid.toml --only "$groups" --out "$out" -j "$jobs" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]]; then
     exit 0
