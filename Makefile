@@ -427,13 +427,22 @@ test-checks:
 # thread counts: the sign-off checks of the RTL on SIGNOFF_JOBS cores and
 # the flow on THREADS, which together stay within the machine's cores.
 .PHONY: ci-tests ci-layout
+define ci_step
+	@start=$$(date +%s); $(MAKE) -j 1 $(1); echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
 ci:
-	$(MAKE) -j 2 ci-tests ci-layout
+	@start=$$(date +%s); $(MAKE) -j 2 ci-tests ci-layout; echo "ci: all took $$(( $$(date +%s) - start )) s"
 
 ci-tests:
-	$(MAKE) -j 1 test-model test-units test-bench test-checks
+	$(call ci_step,test-model)
+	$(call ci_step,test-units)
+	$(call ci_step,test-bench)
+	$(call ci_step,test-checks)
 
 ci-layout:
-	$(MAKE) -j 1 place check-floorplan check-floorplan-bad early
-	$(MAKE) -j 1 check-route check-route-bad
-	$(MAKE) -j 1 equiv equiv-bad
+	$(call ci_step,place check-floorplan check-floorplan-bad)
+	$(call ci_step,early)
+	$(call ci_step,check-route check-route-bad)
+	$(call ci_step,equiv)
+	$(call ci_step,equiv-bad)

@@ -349,11 +349,19 @@ in ``flow/config.tcl``.
      - Value
      - Reason
    * - ``tree_max_skew``
-     - 40 ps
-     - Leaves 20 ps of the 60 ps cap for routing
+     - 25 ps
+     - Routing added up to 18 ps, and 10 ps of the 60 ps cap stay for ECOs
    * - ``tree_max_slew``
      - 60 ps at SS
      - Keeps clock pins under 60 ps at the typical corner
+   * - ``tree_root_buffer``
+     - ``BUFx12f`` (SLVT)
+     - Drives the trunk from the port, where the tree builder's own choice
+       put four small buffers on long nets
+   * - ``tree_buffers``
+     - ``BUFx4f`` to ``BUFx24``, SLVT
+     - Left to itself, the tree builder took one LVT family and a deeper
+       tree that broke the insertion cap
    * - ``tree_cluster_diameter``
      - 20 um
      - A leaf buffer with sinks 56 um apart gave 116 ps of slew
@@ -381,11 +389,65 @@ shapes on their own layer, which keeps trunk pins away from the arrays of
 M5 to M8 supply stacks. A cell that breaks either rule takes the nearest
 free place within 60 sites and 8 rows that keeps both.
 
+After the tree, each scan chain keeps its flip-flops and takes them one
+clock gate after the other, west to east, and within a gate one leaf net
+after the other. A chain link between two leaf nets of one gate then shares
+the clock down to the gate, so the derates of the unshared part cost less
+hold slack in the shift mode.
+
 The ``cts`` stage sets ``clock_tree_built``, sources the functional
 constraints again, so that port budgets count from the mean clock arrival
 on the built trees, and repairs setup and hold with both the slow and fast
 libraries loaded. It repairs twice, because hold buffers move other cells.
-The hold margin is 5 ps. ``runs/clock_tree.rst`` records the figures.
+Timing margins below gives the margins of every stage.
+``runs/clock_tree.rst`` and ``runs/hold_buffers.rst`` record the figures.
+
+Timing margins
+--------------
+
+The sign-off times the extracted wires by the tables alone, with the 5%
+derates and the uncertainties of the constraints and no crosstalk term.
+Every stage of the flow times the same way: before routing on estimated
+wires, and after routing on the extracted ones, where the flow reads the
+sign-off's slack within 0.5 ps. A margin therefore covers a stated gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Reason
+   * - Setup at sign-off
+     - 45 ps
+     - 5% of the period, kept as the allowance for crosstalk, which
+       neither the flow nor the sign-off times
+   * - Setup before routing (``place_setup_margin``,
+       ``cts_setup_margin``, ``route_setup_margin``)
+     - 60 ps
+     - The 45 ps, and 15 ps because single paths lose up to 53 ps from
+       the placement estimate to the extracted wires (5% of the ends
+       within 250 ps of failing lose over 20 ps)
+   * - Setup at the ECO (``eco_setup_margin``)
+     - 46 ps
+     - The 45 ps, and 1 ps for the gap between the flow's view and the
+       sign-off's
+   * - Hold before routing (``cts_hold_margin``, ``route_hold_margin``)
+     - 0 ps
+     - The routed stages repair what the real wires leave
+   * - Hold at the ECO (``eco_hold_margin``)
+     - 1 ps
+     - The gap between the flow's view and the sign-off's. The
+       specification's 8 ps of hold uncertainty stands for the few ps by
+       which hold may read worse in the chip's flat timing
+   * - Tree skew (``tree_max_skew``)
+     - 25 ps
+     - Routing adds up to 18 ps, and 10 ps of the 60 ps cap stay for ECOs
+
+Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``
+(LVT), which every other step leaves out with the other fractional drives.
+They give two to three times the delay of a ``BUFx2`` in the same area,
+and the macros' 50 ps hold time otherwise takes chains of four to six
+buffers on every macro input.
 
 On the final layout (commit ac7e23d) the clock check reads these figures
 at SS on the extracted parasitics of the views:
@@ -464,16 +526,6 @@ unchanged.
    * - Setting
      - Value
      - Reason
-   * - ``route_hold_margin``
-     - 2 ps
-     - The repairs already pad ends that meet hold narrowly for coupling
-   * - ``eco_hold_margin``
-     - 10 ps
-     - Timed flat in the chip, the block's hold paths read 4 to 6 ps worse
-       than the block alone
-   * - ``eco_setup_margin``
-     - 2 ps
-     - Covers the difference between the flow's and the sign-off extraction
    * - ``route_calls``
      - 3
      - A further call of the detailed router goes on from the wires of the
