@@ -135,6 +135,14 @@ set route_trunk_rounds 4
 
 set eco_rounds 3
 
+# Slew limit of the ECO
+# On a delay cell's output the sign-off's extraction read a slew of
+# 323.3 ps at SS where the flow read 317.8 ps on the same wires, 1.7% more,
+# so the ECO repairs every slew over 95% of the library's 320 ps. The
+# stages before it keep the library's limit, because a lower one there
+# rebuilt the clock tree with 40% more buffers.
+set eco_max_slew 304
+
 # Fill
 # Every threshold flavour needs fillers of its own implant.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_clocked_stage routed 1
+set_max_transition $eco_max_slew [current_design]
 apply_padding
 set_thread_count $late_threads
 set block [ord::get_db_block]

@@ -175,3 +175,39 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 25,509 um2
+   * - ``hold_buffers.rst``, baseline, 9b33f0b built again from 96feb2c
+     - 96feb2c
+     - Final, 17,062 hold buffers
+     - +120.7 ps
+     - 0 ps
+     - +10.0 ps
+     - 0
+     - 0
+     - 25,658 um2 routed
+   * - ``hold_buffers.rst``, run A, timing, margins and delay cells
+     - 81bb9e2 with tree skew 30 ps, no SLVT list, chains by leaf
+     - Final, 4,607 hold buffers, insertion 398.7 ps over the cap
+     - +84.8 ps
+     - 0 ps
+     - +1.5 ps
+     - 0
+     - 0
+     - 24,444 um2 routed
+   * - ``hold_buffers.rst``, run B, SLVT tree buffers
+     - 81bb9e2 with tree skew 30 ps, chains by leaf
+     - Final, 3,518 hold buffers, skew 47.9 ps
+     - +93.9 ps
+     - 0 ps
+     - +5.6 ps
+     - 0
+     - 0
+     - 24,241 um2 routed
+   * - ``hold_buffers.rst``, run C, tree skew 25 ps and chains by gate
+     - 81bb9e2
+     - Final, 3,627 hold buffers, skew 40.0 ps
+     - +93.3 ps
+     - 0 ps
+     - +7.3 ps
+     - 0
+     - 0
+     - 24,307 um2 routed

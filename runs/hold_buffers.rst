@@ -166,3 +166,91 @@ Causes
 6. Margins were stacked: 5 ps at the tree stage, 2 ps on the global routes
    and 10 ps at the ECO, each on top of the 8 ps hold uncertainty of the
    constraints.
+
+Fix
+---
+
+Every fix that the causes justify went into one change of the flow
+settings (a1592a8, with the timing hook of 81bb9e2), and each run below was
+judged at the tree stage and on the global routes before it went on to
+detailed routing. The runs used 8 threads and took about 4 minutes each to
+the final database, against 10 for the flow of 9b33f0b.
+
+- The stages before routing time by the tables alone, as the sign-off does,
+  without the crosstalk term. Setup keeps 45 ps at the sign-off for
+  crosstalk, and 15 ps more before routing (Timing margins in the physical
+  design guide).
+- Hold is repaired to 0 ps before routing and to 1 ps at the ECO, which is
+  the gap between the flow's view and the sign-off's. The 8 ps of hold
+  uncertainty stays in the constraints.
+- Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``
+  (LVT), which give two to three times a ``BUFx2``'s delay in the same
+  area, for the macro inputs above all.
+- The tree has a ``BUFx12f`` root at the port and SLVT buffers, and is held
+  to 25 ps of skew.
+- Each scan chain takes its flip-flops gate by gate.
+
+Three runs led there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers (tree stage, routed, ECO)
+     - ``core_clk`` skew, insertion
+     - Setup SS, hold FF, routed
+   * - A
+     - Timing, margins, delay cells, root buffer, tree skew 30 ps
+     - 4,607 (3,259, 1,348, 0)
+     - 35.5 ps, 398.7 ps
+     - +84.8 ps, +1.5 ps
+   * - B
+     - A with SLVT tree buffers
+     - 3,518 (2,601, 917, 0)
+     - 47.9 ps, 284.5 ps
+     - +93.9 ps, +5.6 ps
+   * - C
+     - B with tree skew 25 ps and chains by gate
+     - 3,627 (2,641, 865, 121)
+     - 40.0 ps, 308.0 ps
+     - +93.3 ps, +7.3 ps after the ECO
+
+In run A the tree builder, no longer told which buffers to take, kept to
+one LVT family and built core_clk 12 to 15 levels deep, so the insertion
+delay broke the specification's 380 ps. With SLVT buffers (run B) it fell
+to 284.5 ps, but detailed routing added 18 ps to a tree skew of 30 ps and
+left 2.1 ps to the job's 50 ps. Run C holds the tree to 25 ps, which
+deepened it by about 20 ps of insertion and added 466 functional buffers,
+and orders the chains by gate, which cut the shift buffers from 1,069 to
+713. Its skew of 40.0 ps leaves 10 ps to the job's target. Run C's
+settings are the ones committed.
+
+On run C, of 2,714 setup ends within 250 ps of failing at SS, the
+extracted wires read from 53 ps worse to 53 ps better than the placement
+estimate, and 5% lost more than 20 ps, while the worst slack gained 9 ps.
+That sets the 15 ps that the stages before routing keep beyond the 45 ps.
+
+Slew limit
+----------
+
+``make signoff-record`` from a clean checkout of e7f6cab rebuilt run C's
+layout and ended SIGNOFF FAIL, with every check but one passed or open as
+before:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 720 s
+         fail slew/func/SS: 1 pins over; worst hold8753/Y 0.3233 ns (at most 0.32)
+
+``hold8753`` is an ``HB1xp67`` that the tree stage put ahead of the
+address pins of two path macros, 17.2 fF away. On the same wires the
+flow's extraction reads 317.8 ps there and the sign-off's 323.3 ps, 1.7%
+more, because the sign-off gives the cut layers their own resistance.
+
+A first fix (run D) set 304 ps, 95% of the library's limit, as the limit
+of every stage. The placement then changed, the tree builder made 1,646
+buffers instead of 1,172, and one trunk net kept 0.143 um below M6, which
+fails the DFM rule. The limit now applies to the ECO alone, which repairs
+every slew over 304 ps on the extracted wires and leaves the stages before
+it as in run C (run E).
