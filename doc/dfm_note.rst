@@ -14,10 +14,10 @@ Figures
 -------
 
 The figures below are those of the final layout, built from a clean
-checkout of commit ac7e23d (RTL of d4519dd, ``LIST_SIZE`` = 6) with ``make
-signoff``, whose own checks (``make final-checks``) printed them. The run
-is recorded in Recorded whole sign-off from a clean checkout
-(``runs/signoff_record.rst``).
+checkout of commit 71856b4 (RTL of d4519dd, ``LIST_SIZE`` = 6) with ``make
+signoff-record``, whose own checks (``make final-checks``) printed them.
+The run is recorded in Recorded whole sign-off from a clean checkout
+(``runs/signoff_record.rst``, section Hold-buffer recovery).
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +25,24 @@ is recorded in Recorded whole sign-off from a clean checkout
 
    * - Figure
      - Target
-     - Final layout (ac7e23d)
+     - Final layout (71856b4)
    * - Wire on reserved M6 and M7 tracks
      - 0 um
      - 0.000 um, every signal net routed
    * - Padding violations
      - 0
-     - 0 of 40,048 padded cells
+     - 0 of 40,119 padded cells
    * - Clock trunk wire off M6 and M7
      - 0 um
-     - 0.000 um in 0 of 526 trunk nets
+     - 0.000 um in 0 of 622 trunk nets
 
 ::
 
    FIGURE dfm_reserved_track_wire_um 0.000
    FIGURE dfm_padding_violations 0
-   PASS: 40048 cells with 5 or more signal pins are placed (some must be)
+   PASS: 40119 cells with 5 or more signal pins are placed (some must be)
    FIGURE dfm_trunk_wire_off_m6m7_um 0.000
-   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 526 trunk nets (must be 0)
+   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 622 trunk nets (must be 0)
 
 How they are measured
 ---------------------
@@ -59,7 +59,7 @@ Supply shapes are kept off the tracks by the power stage.
 ``scripts/dfm_padding.tcl`` pads every cell master with five or more pins
 that are not supply pins, clock pins included. These are the scan
 flip-flops, the clock gates, the full adders and the wide AOI and OAI cells
-(182 masters in the LVT and SLVT flavours), and 40,048 placed cells of the
+(182 masters in the LVT and SLVT flavours), and 40,119 placed cells of the
 final layout. Each of them must have one site (0.054 um) free on each side
 in every row that it covers. Fill and decap cells may stand in that space,
 because they only take what placement left free, but tap cells and logic
@@ -98,11 +98,17 @@ and their causes.
      - 10.554 um in 51 of 526 trunk nets
    * - 32585b7, attempt 3
      - 0.000 um in 0 of 526 trunk nets
+   * - 71856b4, SLVT tree with a strong root (release 1.1)
+     - 0.000 um in 0 of 622 trunk nets
 
 Attempt 3 keeps the pins of each trunk net 2.0 um apart and the M6 and M7
 landings of trunk stacks 0.8 um clear of supply shapes when the trees are
 placed. The route stage then routes again every trunk net that still
-leaves a piece below M6 longer than a landing.
+leaves a piece below M6 longer than a landing. A trial of a lower slew
+limit in every stage (``runs/hold_buffers.rst``, section Slew limit)
+rebuilt the tree with 922 trunk nets, and one of them kept 0.143 um below
+M6 after four rounds, so the check failed that layout, which was not
+kept.
 
 Status
 ------

@@ -183,12 +183,14 @@ time by itself. In the ``shift`` mode every data port has 3 ns on the same
 clock as in ``func``. The SDC views hold these budgets resolved against the
 block's own trees.
 
-The block keeps hold margin for the chip. Timed flat inside the chip, the
-block's hold paths were seen to read 4 to 6 ps worse than in the block
-alone, so the timing ECO repairs hold to 10 ps in the sign-off's view and
-not to zero. The figures table gives the hold slack that the sign-off
-read at FF, which is what your flat timing may take from the block's own
-hold paths.
+The block keeps no hold margin of its own beyond 1 ps, the gap between
+the flow's timing and the sign-off's. The 8 ps of hold uncertainty that
+the constraints hold on both clocks is the allowance for what the chip's
+flat timing adds to the block's hold paths, such as extraction across the
+block's edge. The figures table gives the hold slack that the sign-off
+read at FF. Setup keeps at least 45 ps at SS for crosstalk, which neither
+the block's flow nor its sign-off times, so your crosstalk analysis of the
+block's paths may take up to that much.
 
 Resets
 ------
@@ -377,7 +379,8 @@ apply the chip's derates to their arcs as to any cell's.
 Open items
 ----------
 
-The whole sign-off of the final layout passed 28 checks in its last run,
+The whole sign-off of the final layout passed 28 checks in its release
+run,
 among them timing in both modes at SS, TT and FF, DRC, LVS, the power grid
 and the static IR drop, and left one check open. The mutant score over all
 modules (25 of 30 caught, 26 needed) is the only item in
@@ -396,11 +399,12 @@ an estimate.
 Figures of the final layout
 ---------------------------
 
-The final layout was built from a clean checkout of commit ac7e23d (RTL of
-d4519dd, ``LIST_SIZE`` = 6, 13 macros) with ``make signoff``, which also
-ran the project's own checks and the whole sign-off on it. Recorded whole
-sign-off from a clean checkout (``runs/signoff_record.rst``) is the run
-record of every figure below that names no other. The pin positions are
+The final layout was built from a clean checkout of commit 71856b4 (RTL
+of d4519dd, ``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``,
+which also ran the project's own checks and the whole sign-off on it.
+Recorded whole sign-off from a clean checkout (``runs/signoff_record.rst``,
+section Hold-buffer recovery) is the run record of every figure below that
+names no other. The pin positions are
 read from the final DEF of that run, and give the centre of each pin.
 
 .. list-table::
@@ -415,86 +419,86 @@ read from the final DEF of that run, and give the centre of each pin.
      - 238.896 um x 170.640 um (aspect 1.400), core 234.576 um x
        166.320 um, 56.15% starting utilization
      - Recorded whole sign-off, own checks
-     - ac7e23d
+     - 71856b4
    * - Cells
-     - 70,886 synthesized, 96,905 after layout without fill and tap cells,
+     - 70,886 synthesized, 80,866 after layout without fill and tap cells,
        13 macros
      - As above
-     - ac7e23d
+     - 71856b4
    * - Pins, west edge
      - y = 49.164 to 105.420 um (``llr_*`` at 51.756 to 61.644 um)
      - Final DEF
-     - ac7e23d
+     - 71856b4
    * - Pins, east edge
      - y = 99.948 to 141.612 um
      - Final DEF
-     - ac7e23d
+     - 71856b4
    * - Pins, north edge
      - x = 72.588 to 166.284 um
      - Final DEF
-     - ac7e23d
+     - 71856b4
    * - Pins, south edge
      - x = 96.012 to 224.652 um, ``axi_clk`` at 230.796 um and ``core_clk``
        at 230.892 um
      - Final DEF
-     - ac7e23d
+     - 71856b4
    * - ``core_clk`` insertion delay and skew, SS
-     - 309.3 to 368.5 ps over 17,514 pins, mean 337.8 ps, skew 59.2 ps
+     - 268.1 to 308.0 ps over 17,514 pins, mean 286.6 ps, skew 40.0 ps
      - Recorded whole sign-off, own checks, with the range from the log of
        the clock check
-     - ac7e23d
+     - 71856b4
    * - ``axi_clk`` insertion delay and skew, SS
-     - 331.4 to 334.3 ps over 129 pins, mean 332.5 ps, skew 2.9 ps
+     - 287.0 to 288.7 ps over 129 pins, mean 287.9 ps, skew 1.7 ps
      - As above
-     - ac7e23d
+     - 71856b4
    * - Offset of the mean insertion delays
-     - 5.3 ps
+     - 1.3 ps
      - As above
-     - ac7e23d
+     - 71856b4
    * - Worst slack, sign-off
-     - Setup +120.7 ps (``func``, SS), hold +10.0 ps (FF), both modes at
+     - Setup +99.7 ps (``func``, SS), hold +6.9 ps (FF), both modes at
        SS, TT and FF
      - Recorded whole sign-off
-     - ac7e23d
+     - 71856b4
    * - Worst slack, flow's final report and route check
-     - Setup +120.7 ps (``func``, SS), hold +10.1 ps (both modes, FF), on
+     - Setup +93.4 ps (``func``, SS), hold +7.3 ps (both modes, FF), on
        the flow's own extraction, with 0 router violations
      - Recorded whole sign-off, flow and route check
-     - ac7e23d
+     - 71856b4
    * - Scan chains
      - Chains 0 to 10 of 1,167 flip-flops (inverting), 11 to 14 of 1,166,
        chain 15 of 129 (inverting), 17,630 in all, none failing the shift
      - Recorded whole sign-off, own checks
-     - ac7e23d
+     - 71856b4
    * - DFM figures
      - 0.000 um on reserved tracks, 0 padding violations, 0.000 um of
        clock trunk wire off M6 and M7
      - Recorded whole sign-off, own checks, and the DFM note
-     - ac7e23d
+     - 71856b4
    * - Power, TT
-     - 129.0 mW on the sustained workload (estimate), 110.6 mW of it in the
-       13 macros, which is the specification's 70 mW plus 40.6 mW that the
-       macros' typical Liberty views state
+     - 129.3 mW on the sustained workload (estimate), 110.5 mW of it in the
+       13 macros, which is the specification's 70 mW plus 40.5 mW that the
+       macros' typical Liberty views state, and 1.89 mW of leakage
      - Recorded whole sign-off
-     - ac7e23d
+     - 71856b4
    * - Static IR drop
-     - 1.41% (9.90 mV) on ``VDD`` at staging memory 1 and 1.45% (10.2 mV)
+     - 1.42% (9.92 mV) on ``VDD`` at staging memory 1 and 1.45% (10.1 mV)
        on ``VSS`` at staging memory 0 (estimate)
      - Recorded whole sign-off
-     - ac7e23d
+     - 71856b4
    * - Left for the chip's grid at a limit of 3%
-     - 1.59% (11.1 mV) on ``VDD`` and 1.55% (10.8 mV) on ``VSS``, at
+     - 1.58% (11.1 mV) on ``VDD`` and 1.55% (10.9 mV) on ``VSS``, at
        0.7 V
      - Derived from the row above
-     - ac7e23d
+     - 71856b4
    * - Hand-off views
      - Every view listed under `Hand-off views`_, read back in fresh
-       sessions, with the timing models within 0.6 ps of the block at
+       sessions, with the timing models within 0.5 ps of the block at
        every sampled port and corner
      - Hand-off views read back (``runs/views.rst``)
-     - ac7e23d
+     - 71856b4
    * - Reserved tracks over the abstract
      - 667 of 667 M6 and 934 of 934 M7 reserved tracks free and no other,
        three chip nets routed across with 0 violations
      - LEF abstract across the reserved tracks (``runs/abstract.rst``)
-     - ac7e23d
+     - 71856b4

@@ -272,9 +272,9 @@ takes 3 mW, or 4.3 mA at 0.7 V, through six crossings. With one stack each,
 the most loaded crossing carried 0.87 mA, which is 24.6 mV of the 21 mV
 that 3% of 0.7 V allows. The M8 run of about 4 um to the nearest M9 strap
 adds about 1.2 mV, and the M5 straps and the memory's M4 pins about
-2.6 mV. With seven stacks the sign-off reads 9.90 mV (1.41%) on VDD and
-10.2 mV (1.45%) on VSS on the final layout (commit ac7e23d), at the two
-staging memories, with 129.0 mW at TT on the sustained workload. The drop
+2.6 mV. With seven stacks the sign-off reads 9.92 mV (1.42%) on VDD and
+10.1 mV (1.45%) on VSS on the final layout (commit 71856b4), at the two
+staging memories, with 129.3 mW at TT on the sustained workload. The drop
 is an estimate, because the macros' power rests on the specification's
 SRAM figures and their typical-only views. ``runs/ir_drop.rst`` records
 the change from one stack to seven.
@@ -449,7 +449,7 @@ They give two to three times the delay of a ``BUFx2`` in the same area,
 and the macros' 50 ps hold time otherwise takes chains of four to six
 buffers on every macro input.
 
-On the final layout (commit ac7e23d) the clock check reads these figures
+On the final layout (commit 71856b4) the clock check reads these figures
 at SS on the extracted parasitics of the views:
 
 .. list-table::
@@ -462,18 +462,19 @@ at SS on the extracted parasitics of the views:
      - Skew
    * - ``core_clk``
      - 17,514
-     - 309.3 to 368.5 ps
-     - 337.8 ps
-     - 59.2 ps
+     - 268.1 to 308.0 ps
+     - 286.6 ps
+     - 40.0 ps
    * - ``axi_clk``
      - 129
-     - 331.4 to 334.3 ps
-     - 332.5 ps
-     - 2.9 ps
+     - 287.0 to 288.7 ps
+     - 287.9 ps
+     - 1.7 ps
 
-The mean insertion delays differ by 5.3 ps. The skew of ``core_clk`` is
-set by the gated trees of the decoder, and Clock trunk wire off M6 and M7
-(``runs/clock_trunk.rst``) traces it.
+The mean insertion delays differ by 1.3 ps. Both clocks keep at least
+10 ps of skew and 70 ps of insertion delay below the specification's caps
+for ECOs. ``make hold-buffers`` counts the hold buffers of the final layout
+by cause (``runs/hold_buffers.rst``).
 
 Routing
 -------
@@ -533,6 +534,11 @@ unchanged.
    * - ``eco_rounds``
      - 3
      - Each round routes its changed nets in detail again
+   * - ``eco_max_slew``
+     - 304 ps
+     - 95% of the library's 320 ps, because the sign-off's extraction
+       read a delay cell's output 1.7% slower than the flow on the same
+       wires
 
 Fill, final database and GDS
 ----------------------------
@@ -599,8 +605,8 @@ of the constraints, because the chip derates their arcs as it does every
 cell's. The timing models and the SPEF rest on the typical-only SRAM
 views, so their figures are estimates.
 
-On the final layout (commit ac7e23d) ``make views-readback`` read every
-view, and the models matched the block within 0.6 ps at every sampled
+On the final layout (commit 71856b4) ``make views-readback`` read every
+view, and the models matched the block within 0.5 ps at every sampled
 port and corner (Hand-off views read back, ``runs/views.rst``). ``make
 abstract-route`` found all 667 M6 and 934 M7 reserved tracks free over the
 abstract and no other, and routed three chip nets across it with no

@@ -211,3 +211,40 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 24,307 um2 routed
+   * - ``hold_buffers.rst``, section Slew limit, whole sign-off of run C
+     - e7f6cab
+     - Sign-off failed, one pin 3.3 ps over the slew limit
+     - +99.7 ps
+     - 0 ps
+     - +6.9 ps
+     - 0
+     - 0
+     - 13,157 um2 of cells
+   * - ``hold_buffers.rst``, section Slew limit, run D, 304 ps at every stage
+     - 71856b4 with the limit in every stage
+     - Final, trunk wire 0.143 um below M6, 3,981 hold buffers
+     - +88.0 ps
+     - 0 ps
+     - +6.1 ps
+     - 0
+     - 0
+     - Not read
+   * - ``signoff_record.rst``, section Hold-buffer recovery, whole
+       sign-off with the record renewed
+     - 71856b4
+     - Sign-off, 27 checks passed, mutants open (25 of 30)
+     - +99.7 ps
+     - 0 ps
+     - +6.9 ps
+     - 0
+     - 0
+     - 13,157 um2 of cells
+   * - ``signoff_record.rst``, section Release 1.1, release bars
+     - 71856b4
+     - Sign-off, 28 checks passed, mutants failing
+     - +99.7 ps
+     - 0 ps
+     - +6.9 ps
+     - 0
+     - 0
+     - 13,157 um2 of cells

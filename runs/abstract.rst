@@ -155,3 +155,11 @@ obstruction as before, and it makes no via at a crossing of an M6 and an
 M7 corridor. The abstract has no obstructions on the via layers, so a chip
 via there is checked only against the block's metal as the abstract shows
 it.
+
+Release 1.1
+-----------
+
+``make abstract-route`` on the abstract of release 1.1 (clean clone of
+71856b4) found M6 free over the block on exactly the 667 reserved tracks
+and M7 on exactly the 934, and routed the three chip nets across it with
+0 rule violations and 0 wiring faults, each on reserved tracks only.

@@ -108,11 +108,13 @@ insertion 368.5 ps).
      -
      -
 
-Sorted by what the path ends at, 9,021 of the buffers (53%) delay inputs
-of the 13 macros: 1,421 to 1,530 on each path macro and 403 to 503 on each
-soft-buffer and staging macro. Another 4,199 lie between registers in the
-functional mode, 2,630 in shift, 867 behind input ports and 249 between
-the clocks.
+Sorted by the ends of the worst path through each buffer, 9,460 of the
+buffers (55%) delay inputs of the 13 macros: 1,547 to 1,684 on each path
+macro and 401 to 503 on each soft-buffer and staging macro. Another 3,856
+lie between registers of one clock in the functional mode, 249 between the
+clocks, 867 at ports and 2,630 in shift. A first version of the script
+paired each buffer with the worst path to its endpoint instead, and gave
+9,021 on macro inputs.
 
 Worst paths read
 ----------------
@@ -254,3 +256,110 @@ buffers instead of 1,172, and one trunk net kept 0.143 um below M6, which
 fails the DFM rule. The limit now applies to the ECO alone, which repairs
 every slew over 304 ps on the extracted wires and leaves the stages before
 it as in run C (run E).
+
+Result
+------
+
+``make signoff-record`` from a clean clone of 71856b4, beside the
+project's folder and with no other job running, rebuilt run E's layout in
+3.5 minutes of flow and 28 minutes in all. It ended SIGNOFF OPEN with 27
+checks passed and the mutant score open, as before
+(``runs/signoff_record.rst``, section Hold-buffer recovery). The figures
+below come from that run, its own checks and ``make hold-buffers``, and
+those of 9b33f0b from the rebuilt baseline and ``signoff run --only
+slack,power,electrical`` on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 9b33f0b
+     - 71856b4
+   * - Cells after layout, without fill and taps
+     - 96,905
+     - 80,866
+   * - Hold buffers
+     - 17,062
+     - 3,630
+   * - By stage: tree stage, routed, ECO
+     - 15,094, 1,968, 0
+     - 2,641, 865, 124
+   * - By mode: functional, shift, both
+     - 14,252, 2,630, 180
+     - 2,911, 713, 6
+   * - Functional: same leaf, same gate, one trunk cell
+     - 38, 12, 93
+     - 0, 0, 0
+   * - Functional: other branches (unshared insertion, derate at FF)
+     - 13,173 (156.0 ps, 7.8 ps)
+     - 2,538 (216.5 ps, 10.8 ps)
+   * - Functional: between clocks, port
+     - 249, 867
+     - 159, 220
+   * - Shift: same leaf, same gate, one trunk cell
+     - 176, 5, 357
+     - 0, 0, 2
+   * - Shift: other branches (unshared insertion, derate at FF)
+     - 2,045 (161.5 ps, 8.1 ps)
+     - 707 (210.9 ps, 10.5 ps)
+   * - Shift: port
+     - 47
+     - 4
+   * - Cell area
+     - 14,500.5 um2
+     - 13,156.9 um2
+   * - SLVT share
+     - 15.71%
+     - 7.89%
+   * - ``core_clk`` skew, insertion (SS, own check)
+     - 59.2 ps, 368.5 ps
+     - 40.0 ps, 308.0 ps
+   * - ``axi_clk`` skew, insertion
+     - 2.9 ps, 334.3 ps
+     - 1.7 ps, 288.7 ps
+   * - Setup, ``func``, SS and FF
+     - +120.7 ps, +247.4 ps
+     - +99.7 ps, +250.8 ps
+   * - Hold, both modes, SS and FF
+     - +18.2 ps, +10.0 ps
+     - +17.4 ps, +6.9 ps
+   * - Leakage, TT, workload window
+     - 2.009 mW
+     - 1.886 mW
+   * - Total power, TT, workload window
+     - 128.98 mW
+     - 129.27 mW
+
+Every target of the job is met in that run: ``core_clk`` skew 40.0 ps
+(at most 50) and insertion 308.0 ps (at most 370), ``axi_clk`` 1.7 ps and
+288.7 ps, 3,630 hold buffers (at most 8,531), setup +99.7 ps in ``func``
+at SS (at least 45) and hold +6.9 ps at worst. The DFM figures stay
+0.000 um, 0 and 0.000 um, SLVT 7.89%, IR drop 1.417% and 1.448%, and DRC,
+LVS, routing and equivalence pass, on the same outline.
+
+Of the remaining buffers, 2,116 delay macro inputs (9,460 before), 422
+lie between registers of one clock in the functional mode (3,856), 159
+between the clocks (249), 220 at ports (867) and 713 on chain links
+(2,630). The delay cells ``HB1xp67`` to ``HB4xp67`` make up 3,348 of them.
+
+Total power did not fall. The macros take 110.5 mW of the 129.3 mW at TT,
+and the clock network's share rose from 5.93 to 7.69 mW, because the SLVT
+tree held to 25 ps of skew has 1,172 buffers and a deeper gated part.
+Leakage fell by 6% and the combinational power by 26% (5.54 to 4.12 mW).
+
+What was not done
+-----------------
+
+- No register was moved under another gate or leaf group for its data
+  paths. The path memories copy slices between all six list paths, each
+  slice has its own gate in the frozen RTL, and every remaining functional
+  buffer now lies between branches that part above their gates. Their
+  mean unshared insertion rose from 156 to 216 ps at FF, because the
+  tree builder joins far cells in twos to fours near the root. A trunk
+  built by hand from the data flow was not tried.
+- Clock gates were left where placement put them.
+- The setup of the flow's final report (+93.4 ps) reads 6.3 ps under the
+  sign-off's (+99.7 ps), on a different worst path. Hold agrees within
+  0.4 ps (+7.3 against +6.9 ps).
+- The 15 ps of setup guard before routing rests on one run's spread of
+  single paths (run C).

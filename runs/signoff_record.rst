@@ -226,3 +226,106 @@ wire 0.000 um, padding violations 0, clock trunk wire off M6 and M7
 368.5 ps, ``axi_clk`` 2.9 ps and 334.3 ps, SLVT 15.71%, 16 chains
 shifting and no control output unknown after reset. The verdict is not
 SIGNOFF PASS, so the release bars were not run and no release was made.
+
+Hold-buffer recovery
+--------------------
+
+The flow settings changed in a1592a8, 81bb9e2 and 71856b4: no crosstalk
+term before routing, setup margins of 45 ps at the sign-off and 60 ps
+before routing, hold margins of 0 ps before routing and 1 ps at the ECO,
+the kit's delay cells for hold repair, an SLVT clock tree with a strong
+root held to 25 ps of skew, chains ordered by clock gate and a slew limit
+of 304 ps at the ECO (``runs/hold_buffers.rst``). The RTL, constraints,
+outline, macro placement and DFM rules did not change, and the testbench
+is the locked one.
+
+``make signoff-record`` ran from a clean clone of e7f6cab, beside the
+project's folder so that ``lock`` compared the locked files and the
+testbench, with no other job running. It ended SIGNOFF FAIL after 27
+minutes, with ``electrical`` failing on one delay cell's output slew
+(323.3 ps at SS against 320 ps), which 71856b4 mends at the ECO. The
+record it wrote was not committed.
+
+``make signoff-record`` from a clean clone of 71856b4, under the same
+conditions, took 28 minutes, the flow 3.5 of them (routing 87 s), and
+ended SIGNOFF OPEN with 27 checks passed and the mutant score open:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  lvs          7 of 7 items passed, 400 s
+   PASS  electrical   13 of 13 items passed, 587 s
+   PASS  slack        36 of 36 items passed, 596 s
+   PASS  power        4 of 4 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 909 s
+   OPEN  mutants      1 of 2 items passed, 982 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  clocks       16 of 16 items passed, 1332 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN scid (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record was renewed in a66699e. Each figure that moved, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Cause
+   * - ``setup_slack_ns``
+     - 0.120652
+     - 0.0997
+     - The stages before routing no longer repair against the crosstalk
+       term, and aim at 60 ps
+   * - ``hold_slack_ns``
+     - 0.010046
+     - 0.006939
+     - The ECO's hold margin fell from 10 to 1 ps
+   * - ``cell_area_um2``
+     - 14500.5
+     - 13156.9
+     - 13,432 fewer hold buffers, delay cells for the rest, and less
+       sizing without the crosstalk term
+   * - ``wire_length_um``
+     - 849603
+     - 802818
+     - 16,039 fewer cells to wire
+   * - ``power_mw``
+     - 128.982
+     - 129.267
+     - 1.76 mW more in the clock tree, 1.43 mW less in the logic
+
+The route check passed in both modes (setup +93.4 ps at SS, hold +7.3 ps
+at FF), and the project's own checks read: reserved-track wire
+0.000 um, padding violations 0, clock trunk wire off M6 and M7 0.000 um in
+0 of 622 nets, ``core_clk`` skew 40.0 ps and insertion 268.1 to 308.0 ps,
+``axi_clk`` 1.7 ps and 288.7 ps, SLVT 7.89% of 80,866 cells, 16 chains
+shifting, no control output unknown after reset, and 3,630 hold buffers.
+The static IR drop is 1.417% on ``VDD`` and 1.448% on ``VSS``.
+
+Release 1.1
+-----------
+
+``signoff run signoff/scid.toml --release`` ran once on the layout of the
+run above, in the same clone, and took 24 minutes. It ended SIGNOFF FAIL
+with 28 checks passed, ``lock`` (3 of 3) and ``record`` (16 of 16) among
+them, and ``mutants`` failing as the only check, because the release bars
+allow no open item:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 759 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  electrical   13 of 13 items passed, 844 s
+   PASS  slack        36 of 36 items passed, 852 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL scid (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant check ran 52 proofs under a processor limit of 20 s and 14
+set-aside analyses under 33 s, as in every earlier run of signoff 1.6d,
+so the ``tool:`` row stands.

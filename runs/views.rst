@@ -8,9 +8,10 @@ parasitics and timing models by the router's timing engine. A view that
 cannot be read makes the script end with exit code 1. It is a record of the
 views, not a check with targets.
 
-The current views are those of the final layout, built from a clean
-checkout of commit ac7e23d (RTL of d4519dd) with ``make signoff``, and
-``make views-readback`` read them with exit code 0. The first read-back,
+The current views are those of release 1.1, under `Views of release
+1.1`_. The table below is of release 1.0, whose final layout was built
+from a clean checkout of commit ac7e23d (RTL of d4519dd) with ``make
+signoff``, and ``make views-readback`` read them with exit code 0. The first read-back,
 on the layout of RTL 49cc79c with the denser supply stack grid, is kept
 under `Earlier read-back`_.
 
@@ -217,3 +218,34 @@ Not read
 The models were read only at the sampled ports, and the SDC and SPEF only
 at SS. The load points of the current models' late arcs were not
 examined.
+
+Views of release 1.1
+--------------------
+
+``make signoff-record`` built the layout and views of release 1.1 in a
+clean clone of 71856b4, and ``make views-readback`` then read them back in
+that clone with exit code 0 (``read_views: every view was read``). What
+changed against the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - ``scid.gds``
+     - One top cell ``scid``, 210 cells, 1,674,420 instances in the top
+       cell, 238.896 um by 170.640 um, 42 layers drawn
+   * - ``scid.lef``
+     - Unchanged: 342 signal pins, VDD with 12 and VSS with 11 shapes on
+       M9, M6 and M7 blocked over 62.5% in 667 and 933 strips
+   * - ``scid.v``
+     - Links with 80,866 cells and 13 macros, 84,921 nets and 342 ports.
+       Reading ``scid_SS.spef`` on it leaves 112 drivers unannotated
+   * - ``scid_func.sdc``, ``scid_SS.spef``
+     - Setup WNS +93.4 ps and hold WNS +16.8 ps at SS
+   * - ``scid_shift.sdc``, ``scid_SS.spef``
+     - Setup WNS +6,308.8 ps and hold WNS +16.8 ps at SS
+   * - ``scid_SS.lib``, ``scid_TT.lib``, ``scid_FF.lib``
+     - Within 0.5 ps of the routed block at every sampled port and corner
+
+The 112 unannotated drivers were not looked into in this run.
