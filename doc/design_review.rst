@@ -122,8 +122,8 @@ Findings on the plan
        flip-flops at most, and larger groups use ICGx2 to ICGx5.
      - Clock-tree runs in ``runs/clock_tree.rst``: each macro clock pin has
        a buffer of its own on the register tree. On the final layout
-       (ac7e23d) the insertion and skew script reads at most 368.5 ps and
-       59.2 ps on ``core_clk``
+       (71856b4) the insertion and skew script reads at most 308.0 ps and
+       40.0 ps on ``core_clk``
 
 One proposal was not adopted: keeping L = 8 unless synthesis exceeds
 110,000 cells. L stays the sizing parameter and is set within its range to
