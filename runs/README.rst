@@ -248,3 +248,13 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,157 um2 of cells
+   * - ``hold_buffers.rst``, section Result, run F, ``BUFx2`` and
+       ``BUFx3`` in the tree
+     - 71856b4 with two more tree buffers
+     - Final, 3,154 hold buffers, insertion 345.2 ps, not kept
+     - +76.4 ps
+     - 0 ps
+     - -0.9 ps before the ECO
+     - 0
+     - 0
+     - Not read

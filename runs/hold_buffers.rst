@@ -343,9 +343,18 @@ between the clocks (249), 220 at ports (867) and 713 on chain links
 (2,630). The delay cells ``HB1xp67`` to ``HB4xp67`` make up 3,348 of them.
 
 Total power did not fall. The macros take 110.5 mW of the 129.3 mW at TT,
-and the clock network's share rose from 5.93 to 7.69 mW, because the SLVT
-tree held to 25 ps of skew has 1,172 buffers and a deeper gated part.
-Leakage fell by 6% and the combinational power by 26% (5.54 to 4.12 mW).
+and the clock network's share rose from 5.93 to 7.69 mW. The tree has
+about as many buffers as before (1,201 against 1,190 in the final layouts),
+but none below ``BUFx4f``, where release 1.0's tree had 481 ``BUFx2`` and
+386 ``BUFx3``. Leakage fell by 6% and the combinational power by 26%
+(5.54 to 4.12 mW).
+
+One more run (F) gave the tree builder ``BUFx2`` and ``BUFx3`` as well. A
+vectorless estimate of the clock network at SS on the final layouts read
+9.34 mW against 9.93 mW for the committed layout and 7.47 mW for release
+1.0, while ``core_clk`` insertion rose to 345.2 ps and skew to 43.2 ps
+(3,154 hold buffers). It was not kept, and the clock power stays above
+release 1.0's.
 
 What was not done
 -----------------
