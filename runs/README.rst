@@ -258,3 +258,13 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - Not read
+   * - ``signoff_record.rst``, section Whole run from the tag of release
+       1.1
+     - 2a2a85d (``v1.1``)
+     - Sign-off, 28 checks passed, mutants open (25 of 30)
+     - +99.7 ps
+     - 0 ps
+     - +6.9 ps
+     - 0
+     - 0
+     - 13,157 um2 of cells

@@ -329,3 +329,23 @@ allow no open item:
 The mutant check ran 52 proofs under a processor limit of 20 s and 14
 set-aside analyses under 33 s, as in every earlier run of signoff 1.6d,
 so the ``tool:`` row stands.
+
+Whole run from the tag of release 1.1
+-------------------------------------
+
+``make signoff`` ran from a clean clone of the tag ``v1.1`` (2a2a85d),
+beside the project's folder, with no other large job running, and took
+30 minutes. It rebuilt the same layout and ended SIGNOFF OPEN with 28
+checks passed, ``lock`` (3 of 3) and ``record`` (16 of 16) among them, and
+the mutant score open. Setup +99.7 ps, hold +6.9 ps and 129.27 mW equal
+the record, and the own checks gave the same figures (``core_clk`` skew
+40.0 ps, insertion 308.0 ps, SLVT 7.89%, 3,630 hold buffers, DFM figures
+zero) with no ``FAIL`` line.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 748 s
+   PASS  slack        36 of 36 items passed, 760 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
