@@ -242,7 +242,9 @@ in reset.
      - core
      - 0x1
      - Bit 0: combining enabled. When clear, every job is decoded alone and
-       the tracker is left unchanged
+       the tracker is left unchanged. Bit 1 (``FLUSH``, from release 1.2):
+       write 1 to free every entry, as the specification's section Flush
+       defines; reads 0
    * - 0x008
      - ``RV_SEQ``
      - RW
@@ -310,7 +312,9 @@ in reset.
 The block handles one AXI access at a time. When a write (address and data)
 and a read are both waiting, the write goes first. A register write takes
 effect before its write response, so a descriptor whose tracker decision
-comes after the response sees the new value.
+comes after the response sees the new value. The flush (``CTRL`` bit 1, from release 1.2)
+orders by descriptor acceptance instead, as the specification's section
+Flush defines.
 
 Where requests meet
 -------------------

@@ -201,6 +201,89 @@ illegal descriptor has only the descriptor-error bit in its status, and
 counts in ``DECODED`` and, because its pass bit is clear, in
 ``CRC_FAIL``.
 
+Flush (from release 1.2)
+------------------------
+
+Release 1.2 adds a flush. When the sidelink timing jumps (a new
+synchronization reference or a new resource pool), every open entry's
+reservations name slots of the old timing. A write to ``CTRL`` with byte 0
+strobed and bit 1 (``FLUSH``) set frees all 16 entries while traffic goes
+on; jobs in flight, queued descriptors, codewords and results are kept. Bit
+0 is written by the same write as before, so the controller writes 3 to
+flush with combining enabled and 2 to flush with it disabled. Bit 1 reads 0.
+Release 1.1 ignores bit 1.
+
+The flush takes effect at the core_clk edge that ends the core's execute
+cycle of the write, the edge at which bit 0 of the same write takes effect.
+That edge comes before the core answers, so the flush has taken effect
+when ``axil_bvalid`` rises.
+
+The flush is a boundary in descriptor order. A descriptor is accepted
+before the flush when its handshake on ``desc_valid`` and ``desc_ready``
+completes at or before the edge at which the flush takes effect; a
+handshake at that same edge counts as before. A job is decided before the
+flush when the tracker chose its kind (combine, restart, open, alone) at an
+edge before that one; a flush at the edge of the choice counts as before
+the choice. Then:
+
+1. Every entry is free after the edge, whatever its timer or reservations.
+2. A descriptor accepted before the flush and not decided before it (still
+   in the descriptor queue, or in the tracker's load, sizing or table scan,
+   or in the cycle of the choice) is decoded alone, as with combining
+   disabled: index 0, the RV at index 0, a combine count of 1 and no entry
+   in its status, and no entry is opened, matched or changed by it.
+3. A job decided before the flush whose entry update is not yet committed
+   is decoded as it was decided, and only its entry update is dropped: its
+   entry, reservations and soft-buffer state are not written, and it counts
+   neither as a restart nor as an eviction. Its combine pass still reads
+   and writes its soft buffer, and its result reports the decision (entry,
+   index, RV and count) as made. It is not turned into a lone decode,
+   because its combine pass may already have started on the soft buffer and
+   the result of a decode already under way cannot change its input; the
+   update is dropped because the reservations it would write name slots of
+   the old timing.
+4. A descriptor accepted after the flush is decided against a table in
+   which every entry opened before the flush is free.
+
+The outcome therefore depends only on the order of the descriptor's
+acceptance, its decision and the flush, not on which entry the table scan
+reads when the flush comes. The cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+   * - Four descriptors queued behind a decided job
+     - The decided job follows rule 3; the four queued descriptors are
+       decoded alone (rule 2), in order, one result each.
+   * - Flush on the first or the last cycle of a table scan, or between the
+       scan and the choice
+     - The descriptor under decision is decoded alone (rule 2); entries
+       read by the scan before the flush are not matched or evicted.
+   * - Flush while a decided job's commit is pending
+     - Rule 3: its entry update is dropped, the entry stays free.
+   * - Flush at the edge of a commit
+     - The commit is dropped (the job was decided before the flush); the
+       entry stays free and no restart or eviction is counted.
+   * - Flush at the edge of a slot tick's expiry
+     - The entry is freed either way; no other entry is changed by the tick.
+   * - Flush with combining disabled
+     - Every entry is freed; jobs are decoded alone as before.
+   * - Flush during a core reset
+     - Answered with SLVERR and no effect, as any core register access;
+       the reset frees every entry anyway.
+   * - Soft-buffer window after a flush
+     - The soft buffers keep their contents: the window returns the last
+       data written into the selected buffer, until a later job opens the
+       entry and writes it again.
+   * - Counters
+     - A flush counts neither as an eviction nor as a restart, and changes
+       no counter.
+
+Ticks that wait while a decision reads the table are applied afterwards as
+before; they find no open entry left from before the flush.
+
 Combining
 ---------
 
