@@ -446,3 +446,5 @@ ci-layout:
 	$(call ci_step,check-route check-route-bad)
 	$(call ci_step,equiv)
 	$(call ci_step,equiv-bad)
+
+include eco/eco.mk
