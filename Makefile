@@ -250,12 +250,13 @@ abstract-route: $(VIEWS)/$(TOP).lef
 HOLD_DEF ?= $(FINAL)/$(TOP).def
 HOLD_SPEF ?= $(VIEWS)/$(TOP)_FF.spef
 HOLD_STAGE_DEFS ?= cts $(BUILD)/cts.def routed $(BUILD)/routed.def eco $(BUILD)/eco.def final $(FINAL)/$(TOP).def
+HOLD_WORK ?= $(BUILD)/checks/hold_buffers
 .PHONY: hold-buffers
 hold-buffers: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_FF.lib
 	@CHECK_DEF=$(HOLD_DEF) CHECK_STAGE_DEFS="$(HOLD_STAGE_DEFS)" CHECK_LEFS="$(KIT_LEFS)" \
 	  CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" CHECK_SPEF=$(HOLD_SPEF) CHECK_SDC=$(FUNC_SDC) \
-	  CHECK_WORK=$(BUILD)/checks/hold_buffers $(CHECK_LAYOUT_COMMAND) scripts/hold_buffers.tcl 2>&1 \
-	  | tee $(BUILD)/logs/hold_buffers.log | grep -E '^(FIGURE |FAIL: |hold_buffers: )'
+	  CHECK_WORK=$(HOLD_WORK) $(CHECK_LAYOUT_COMMAND) scripts/hold_buffers.tcl 2>&1 \
+	  | tee $(HOLD_WORK).log | grep -E '^(FIGURE |FAIL: |hold_buffers: )'
 
 # Route check in both modes
 # It fails on an illegal macro, a loose supply pin, an unrouted net, a rule
