@@ -317,10 +317,14 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final views
+	$(MAKE) eco-final eco-views
 	@status=0; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out build/signoff || status=1; \
+	$(MAKE) eco-check-route || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/$(TOP)_flush.toml $(SIGNOFF_RECORD) --out build/signoff-flush || status=1; \
 	exit $$status
 
 signoff-record:
@@ -400,12 +404,12 @@ equiv-bad: $(EQUIV_NETLIST) $(NETLIST)
 	if [ $$traced -eq 0 ]; then echo "check: no wrong gate was found by a trace"; exit 1; fi
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 # Model, unit, bench and own-check tests, then the flow through routing
 # Sign-off items that are not met yet stand in signoff/pending, so a listed
 # miss keeps the verdict OPEN and anything else fails.
-.PHONY: ci test-model test-units test-bench test-checks
+.PHONY: ci test-model test-units test-bench test-checks test-eco-bench
 test-model:
 	python3 -m pytest -q tests/model
 
@@ -424,6 +428,11 @@ test-bench:
 test-checks:
 	tests/run_checks.sh
 
+# The flush ECO's patched copy: its design, lock and bench
+test-eco-bench:
+	$(MAKE) eco-src
+	SIGNOFF_CONFIG=signoff/$(TOP)_flush.toml tests/run_signoff_ci.sh build/signoff-ci-flush lock,design,bench
+
 # CI runs the tests and the layout side by side, each in order, at pinned
 # thread counts: the sign-off checks of the RTL on SIGNOFF_JOBS cores and
 # the flow on THREADS, which together stay within the machine's cores.
@@ -440,6 +449,7 @@ ci-tests:
 	$(call ci_step,test-units)
 	$(call ci_step,test-bench)
 	$(call ci_step,test-checks)
+	$(call ci_step,test-eco-bench)
 
 ci-layout:
 	$(call ci_step,place check-floorplan check-floorplan-bad)
@@ -447,5 +457,7 @@ ci-layout:
 	$(call ci_step,check-route check-route-bad)
 	$(call ci_step,equiv)
 	$(call ci_step,equiv-bad)
+	$(call ci_step,eco-check-route)
+	$(call ci_step,eco-equiv)
 
 include eco/eco.mk

@@ -18,6 +18,7 @@ set -uo pipefail
 out=${1:?usage: run_signoff_ci.sh OUT [GROUPS]}
 groups=${2:-lock,design,bench,coverage,mutants}
 command=${SIGNOFF:-signoff}
+config=${SIGNOFF_CONFIG:-signoff/scid.toml}
 jobs=${SIGNOFF_JOBS:-6}
 busy='the bench did not start: prlimit: failed to execute [^ ]+: Text file busy'
 
@@ -25,8 +26,8 @@ mkdir -p "$out"
 log=$(mktemp)
 trap 'rm -f "$log"' EXIT
 for attempt in 1 2; do
-  echo "signoff run signoff/scid.toml --only $groups --out $out -j $jobs"
-  $command run signoff/scid.toml --only "$groups" --out "$out" -j "$jobs" 2>&1 | tee "$log"
+  echo "signoff run $config --only $groups --out $out -j $jobs"
+  $command run "$config" --only "$groups" --out "$out" -j "$jobs" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]]; then
     exit 0
