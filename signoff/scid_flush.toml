@@ -123,7 +123,8 @@ except = [
 ]
 reason = "a functional ECO on the routed release 1.1: the dead gates of the changed cones are removed and five stale flags added"
 
-# The ECO's own bounds
+# The ECO's own bounds: cells added and moved, setup in func at SS with the
+# crosstalk allowance, and hold in both modes at SS and FF
 [[goal]]
 figure = "cells_added"
 max = 1000
@@ -133,9 +134,70 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "setup_slack_ns"
+figure = "setup_slack_func_SS_ns"
 min = 0.045
 
 [[goal]]
-figure = "hold_slack_ns"
+figure = "hold_slack_func_SS_ns"
 min = 0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0
+
+# Flush bugs that the tracker run must catch
+[[fault]]
+patch = "eco/faults/flush_queue_unmarked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_push_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_scan_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_scan_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_choice_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_after_choice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_commit_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_commit_same_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_tick_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_needs_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_answered_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flush_clears_window.patch"
+fails = "bench"
