@@ -197,3 +197,150 @@ Findings of the second review
      - A descriptor is illegal when the RV field does not fit
        (``rv_pos + 2 > A``). It is dropped with the descriptor-error bit.
      - Bench ``test=errors``
+
+The flush ECO on release 1.1
+----------------------------
+
+The flush of release 1.2 (``CTRL`` bit 1) was reviewed against the
+specification, the tracker and register RTL of release 1.1 and the ECO
+method. Rows H1 to H11 are the cases of the specification's section Flush
+(from release 1.2), each with the deliberate bug under ``eco/faults`` that
+its test catches. Rows F1 to F5 are the findings of that review. The steps
+named in the last column are the progress labels of the bench run
+``test=tracker`` on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Four initial transmissions of the old timing wait in the queue
+       behind a decided job, and open entries in the freed table.
+     - Blocks the change
+     - Every queued descriptor is marked by the flush and decoded alone.
+       The decided job keeps its decision and loses its entry update.
+     - Bench ``test=tracker``, step ``F1 queued``, with a retransmission
+       at a queued reservation decoded alone (``flush_queue_unmarked``)
+   * - H2
+     - The flush lands on the first scan cycle, while entry 0 is fetched
+       from the table as it was before the flush.
+     - Blocks the change
+     - The descriptor under decision is marked by the flush and decoded
+       alone, whatever the scan has read.
+     - Bench ``test=tracker``, step ``F2 scan 1st`` (``flush_scan_first``)
+   * - H3
+     - The flush lands on the last scan cycle, after every entry was read,
+       and the descriptor matches entry 9.
+     - Blocks the change
+     - As H2.
+     - Bench ``test=tracker``, step ``F2 scan last``
+       (``flush_scan_last``)
+   * - H4
+     - The flush lands between the scan and the choice, on the edge of the
+       choice, and a full table would evict.
+     - Blocks the change
+     - A flush at the edge of the choice counts before it. A flush one edge
+       later leaves the decision as made.
+     - Bench ``test=tracker``, steps ``F2 choice`` and ``F2 decided``
+       (``flush_choice_ignored``, ``flush_after_choice``)
+   * - H5
+     - A combine decided before the flush commits its old-timing
+       reservations after it.
+     - Blocks the change
+     - The entry update and its counts are dropped. The combine pass and
+       the result stay as decided.
+     - Bench ``test=tracker``, step ``commit pend`` (``flush_commit_kept``)
+   * - H6
+     - The flush and the commit of a restart fall on the same edge.
+     - Blocks the change
+     - The flush wins over the commit. The entry stays free and no restart
+       is counted.
+     - Bench ``test=tracker``, steps ``commit -1``, ``commit +0`` and
+       ``commit +1``, one edge before, at and after the commit
+       (``flush_commit_same_edge``)
+   * - H7
+     - The flush and a slot tick that expires entry 0 fall on the same
+       edge, and the tick ages entries 1 and 2.
+     - Blocks the change
+     - The flush frees every entry whatever the tick does.
+     - Bench ``test=tracker``, step ``tick edge`` (``flush_tick_wins``)
+   * - H8
+     - The flush is written together with combining disabled (``CTRL`` =
+       2), and the entries survive until combining is enabled again.
+     - Blocks the change
+     - Bit 1 frees every entry whatever bit 0 holds.
+     - Bench ``test=tracker``, step ``CTRL 2`` (``flush_needs_enable``)
+   * - H9
+     - A flush is written while the core is in reset.
+     - Minor
+     - It completes with SLVERR and has no effect, as any core register
+       access in reset.
+     - Bench ``test=tracker``, step ``core reset``
+       (``flush_answered_in_reset``)
+   * - H10
+     - After a flush the window must still show the selected buffer, and
+       the buffer written by a job whose update was dropped.
+     - Minor
+     - The soft buffers and ``SB_ENTRY`` keep their contents until a later
+       job opens the entry.
+     - Bench ``test=tracker``, step ``window`` (``flush_clears_window``)
+   * - H11
+     - A flush is counted as an eviction or a restart, or ``STATUS`` shows
+       open entries after it.
+     - Minor
+     - A flush changes no counter, and ``STATUS`` reads 0 open entries
+       after it.
+     - Bench ``test=tracker``, step ``flush full`` and the counter and
+       ``STATUS`` reads after every step
+   * - F1
+     - A flush frees every entry, but an initial descriptor of the old
+       timing that waits in the queue is decided after it, opens entry 0
+       with an old-timing reservation, and a new-timing retransmission then
+       combines with an unrelated codeword.
+     - Blocks the change
+     - The flush is a boundary in descriptor acceptance order. A handshake
+       at the edge of the flush counts before it.
+     - Bench ``test=tracker``, steps ``F1 queued``, ``F1 same edge`` and
+       ``F1 next edge`` (``flush_queue_unmarked``, ``flush_push_wins``)
+   * - F2
+     - The table scan takes about 20 cycles and the write response about 4,
+       so a flush after entry 9 is read would give a match on entry 9, and an
+       initial descriptor would open entry 10 where the model opens entry 0.
+     - Blocks the change
+     - Covered by the boundary of F1, so the outcome does not depend on the
+       scan phase. The edge at which the flush takes effect is defined
+       against the response.
+     - Bench ``test=tracker``, steps ``F2 scan 1st``, ``F2 scan last``,
+       ``F2 choice`` and ``F2 decided``, against the model
+   * - F3
+     - The bench takes twelve runs at most and the block has twelve, and
+       the cases and their generator were not in the patch.
+     - Costs the change
+     - The flush cases go into the run ``test=tracker`` of the patched
+       copy. The model, the case generator and the run list are patched in
+       ``eco/``.
+     - ``signoff run --only design,bench`` on the ECO's configuration
+   * - F4
+     - Gating the commit changes only load enables, which synthesis turns
+       into clock gates, so copying next-state cones alone would leave
+       equivalence failing on about a thousand registers, and the final
+       database's fill leaves no site for new cells.
+     - Blocks the ECO
+     - Registers whose clock gate changes are copied too, and the fill is
+       removed before placement and added again.
+     - ``equiv`` of the ECO netlist against the patched RTL, and the frozen
+       check's figures (run record of the ECO)
+   * - F5
+     - An ECO configuration of another name that includes the block's
+       limits fails ``lock``, and goals on figures that the run does not
+       make cannot run.
+     - Blocks the sign-off
+     - ``signoff/scid_flush.limits.toml`` is locked. Goals bound only
+       figures of the run, and the project's own scripts measure the rest.
+     - ``signoff run --only lock`` on the ECO's configuration, and its
+       whole run
