@@ -19,6 +19,28 @@ puts "views: $corner corner"
 # The kit has one set of extraction rules, so the three files agree.
 extract_routes $view_dir/scid_$corner.spef
 
+# Add the nets that hold no metal
+# The extractor skips a net of one cell pin and no wire (the unused carry or
+# sum of a full adder, a cell whose load was taken away), which leaves its
+# driver unannotated wherever the file is read. Each gets an empty D_NET,
+# which is exact, because the file counts no pin capacitance.
+set spef [open $view_dir/scid_$corner.spef a]
+set empty 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} continue
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set direction [dict get {OUTPUT O INPUT I INOUT B} [$iterm getIoType]]
+  set net_name [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} [$net getName]] {\\&}]
+  set inst_name [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} [$inst getName]] {\\&}]
+  puts $spef "\n*D_NET $net_name 0\n*CONN\n*I $inst_name:[[$iterm getMTerm] getName] $direction *D [[$inst getMaster] getName]\n*END"
+  incr empty
+}
+close $spef
+puts "views: $empty nets without metal written as empty D_NETs"
+
 # Read the constraints on the built trees
 # The SDC of the model has no set_driving_cell line, since the model would
 # count the port driver into every arc.
