@@ -376,6 +376,34 @@ apply the chip's derates to their arcs as to any cell's.
        budgets resolved against its clock trees
      - The SS parasitics
 
+Release 1.2 views
+-----------------
+
+Release 1.2 adds the flush (``CTRL`` bit 1, the specification's section
+Flush) as an ECO on the routed database of release 1.1. ``make eco-views``
+writes the same set of views from the ECO's final database under
+``build/eco/views/``, with the same file names and contents as the table
+above. The pins, the outline and the abstract are those of release 1.1:
+the ECO moved no start cell and no pin, and the chip route across the new
+abstract uses the same 667 M6 and 934 M7 reserved tracks, with 0
+violations. You can therefore replace the views without touching the
+chip's floorplan or its routing over the block.
+
+You must take the new timing models, netlist and SPEF together, because
+358 cells were added in the tracker and the core registers and 353 were
+removed. The ECO resized no cell of release 1.1, and the port arcs that
+the read-back samples moved by 0.8 ps at most (``axil_rdata[0]`` at SS,
+from rerouted neighbours), as ``runs/eco_flush.rst`` gives in its section
+Views. Each SPEF of both releases now also holds an empty
+parasitic net for the nets that have no metal (unused full-adder outputs
+and one inverter without a load), so your timer finds every driver
+annotated. The scan chains are as before, except that chain 14 holds five
+more flip-flops (1,171).
+
+Your firmware must only know the new register bit. Writing 3 to ``CTRL``
+frees every tracker entry with combining left enabled, and reading
+``CTRL`` still returns bit 0 alone.
+
 Open items
 ----------
 

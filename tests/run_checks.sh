@@ -92,6 +92,18 @@ expect hold_buffers_stage_not_def 2 '^FAIL: hold_buffers cannot run: stage DEF [
   env CHECK_DEF=$cases/clock_skew_bad.def CHECK_STAGE_DEFS="cts $cases/outline_bad.v" $layout scripts/hold_buffers.tcl
 
 # Netlist and DEF checks
+# ECO patch
+# A clock gate whose registers take different new enables cannot be rewired,
+# and a missing netlist cannot be read.
+nldm=$platform/lib/NLDM
+eco_libs="$nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $nldm/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $nldm/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz"
+expect eco_patch_split_gate 2 '^FAIL: eco_patch cannot run: registers behind gate_a take different enables' \
+  python3 scripts/eco_patch.py --base $cases/eco_split_base.v --new $cases/eco_split_new.v --libs $eco_libs --scope reg_ \
+  --tcl "$work/eco_split.tcl" --report "$work/eco_split.tsv"
+expect eco_patch_missing 2 '^FAIL: eco_patch cannot run: [^ ]*missing\.v is missing' \
+  python3 scripts/eco_patch.py --base $cases/missing.v --new $cases/eco_split_new.v --libs $eco_libs \
+  --tcl "$work/eco_missing.tcl" --report "$work/eco_missing.tsv"
+
 expect vt_share 1 '^FAIL: SLVT share 37\.50% of 8 cells' \
   python3 scripts/vt_share.py --def $cases/vt_share_bad.def
 expect outline 1 '^FAIL: aspect 1\.0000' \
