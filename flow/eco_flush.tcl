@@ -53,11 +53,14 @@ proc eco_find {kind name} {
 
 # Apply the patch from the new netlist
 set added {}
+# A new cell's brackets are escaped, as the netlist reader stores the
+# names of the base's registers, so that netlist, DEF and SPEF agree.
 proc eco_add_cell {name master} {
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
     error "eco_flush: no master $master"
   }
+  set name [string map {[ \\[ ] \\]} $name]
   odb::dbInst_create [ord::get_db_block] $lib_master $name
   lappend ::added $name
 }
