@@ -400,6 +400,12 @@ and one inverter without a load), so your timer finds every driver
 annotated. The scan chains are as before, except that chain 14 holds five
 more flip-flops (1,171).
 
+The whole run of release 1.2 (``runs/signoff_record.rst``, section
+Release 1.2) gives setup +61.6 ps in ``func`` at SS, hold +6.0 ps at FF,
+129.28 mW at TT, IR drop 1.417% and 1.448%, and ``core_clk`` skew 40.0 ps
+and insertion 308.0 ps, the last two unchanged. It left the same mutant
+item open as release 1.1, and nothing else.
+
 Your firmware must only know the new register bit. Writing 3 to ``CTRL``
 frees every tracker entry with combining left enabled, and reading
 ``CTRL`` still returns bit 0 alone.

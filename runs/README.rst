@@ -268,3 +268,13 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,157 um2 of cells
+   * - ``eco_flush.rst``, flush ECO of release 1.2, whole run
+     - 5640e08
+     - ECO on the final database of release 1.1, sign-off 29 checks
+       passed, mutants open (25 of 30)
+     - +61.6 ps
+     - 0 ps
+     - +6.0 ps
+     - 0
+     - 0
+     - 13,160 um2 of cells

@@ -181,8 +181,10 @@ Own checks on the ECO layout
 ----------------------------
 
 ``make eco-checks`` runs the project's own scripts on the ECO's final
-layout, as ``make final-checks`` does on the base. The release 1.1 column
-is the recorded whole run of 71856b4.
+layout, as ``make final-checks`` does on the base. The ECO column comes
+from the whole run below (``make signoff-record`` in a clean clone of
+5640e08), and the release 1.1 column from the recorded whole run of
+71856b4, which the base of the same run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +224,23 @@ is the recorded whole run of 71856b4.
    * - Setup, ``func`` SS, sign-off
      - 45 ps
      - +99.7 ps
-     - +79.6 ps
+     - +61.6 ps
    * - Hold, both modes, SS and FF, sign-off
      - 0 ps
      - +6.9 ps
-     - +6.4 ps (``func`` and ``shift`` FF), +17.4 ps at SS
-
-The setup figures come from ``signoff run --only
-frozen,slack,electrical,routing,antenna`` on the ECO layout of 9aaba2c,
-which passed each of them (antenna is not applicable, the kit has no
-antenna rules), and the whole run below repeats them.
+     - +6.0 ps (``func`` and ``shift`` FF), +17.4 ps at SS
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 1.417% and 1.448%
+     - 1.417% and 1.448%
+   * - Power at TT on the workload
+     -
+     - 129.27 mW
+     - 129.28 mW
+   * - Cell area
+     -
+     - 13,156.9 um2
+     - 13,160.0 um2
 
 Views
 -----
@@ -259,3 +268,72 @@ is exact, and the read-back then finds 0 unannotated drivers in every
 session of both releases' views, with the timing models unchanged. The
 inverter is left in the layout, since removing it would change the frozen
 database.
+
+Whole run
+---------
+
+``make signoff-record`` ran in a clean clone of 5640e08 beside the
+project's folder, with no other large job, and took 60 minutes. It built
+the base to GDS and the ECO on it, ran the route check and the own checks
+of each layout (no ``FAIL`` line), and the command on both configurations:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scid (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 411 s
+   OPEN  mutants      1 of 2 items passed, 468 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  parasitics   3 of 3 items passed, 586 s
+   PASS  slack        36 of 36 items passed, 589 s
+   PASS  rtl          7 of 7 items passed, 1006 s
+           note: not a full proof: 31 of 54610 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 146 s
+   SIGNOFF OPEN scid_flush (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, record
+
+The base's figures equal the record of release 1.1, and the run wrote the
+ECO's 14 figures to ``runs/signoff.csv`` under ``scid_flush``. The goals
+of the ECO were all met: 358 cells added (at most 1,000), 0 moved, setup
++61.6 ps in ``func`` at SS (at least +45 ps), and hold +17.4 ps at SS and
++6.0 ps at FF in both modes. The sign-off's ``rtl`` check compared the ECO
+netlist directly with the patched RTL, by proof for all but 31 of its
+54,610 compare points, which rest on random cycles. The mutant score is
+the only open item of each configuration, with the same cause
+(``signoff/pending``).
+
+An earlier whole run, from a clean clone of 22bf007, ended SIGNOFF FAIL on
+the ECO: ``parasitics`` found 11 nets partly unannotated, and ``power``
+and ``ir`` could not run (``net u_tracker.queue_stale\[0\]$_DFFE_PP_ not
+found``). The added stale flags had been created with plain brackets in
+their names, while the netlist reader stores the base's registers with
+escaped ones, so the netlist, the DEF and the extraction named them
+differently. Their nets then carried no parasitics, and the sign-off's
+setup slack of that layout, +79.6 ps, was optimistic. The flags are now
+created with escaped names (5640e08), and setup reads +61.6 ps, within
+2 ps of the flow's +59.6 ps.
+
+What failed or was not checked
+------------------------------
+
+- The direct equivalence proof of the ECO netlist against the patched RTL
+  with the project's settings gives no answer (section Equivalence). The
+  two-step proof and the sign-off's ``rtl`` check stand in.
+- The patch finds changed registers by random words in every unit, but
+  proves one by one only those of the tracker and the core registers, the
+  two units that the RTL patch touches. A change elsewhere that random
+  words miss would show only in the equivalence checks.
+- The five stale flags have no reset, as in the RTL, and are set before
+  they are read. The flow's scan shift passes through them, but no test
+  checks that a flush arriving before the first descriptor is harmless
+  beyond the bench's flush steps.
+- ``tests/run_bench.sh``, the bench with the project's own clock-gate
+  models and its idle check, cannot run the patched copy without changes
+  of its own, so the idle check of the clock gates ran on the copy only
+  in a scratch root (12 runs passed in 8.1 s), not in CI.
+- The flush steps land on exact core edges by a calibration made once
+  with probes in a scratch testbench (``eco/README.rst``). If the RTL's
+  timing changes, the landings must be measured again. The faults show
+  that they hold on this RTL.
+- The mutant score over all modules stays at 25 of 30 on the patched RTL.

@@ -349,3 +349,74 @@ zero) with no ``FAIL`` line.
    PASS  slack        36 of 36 items passed, 760 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2
+-----------
+
+Release 1.2 is the flush ECO on the layout of release 1.1
+(``runs/eco_flush.rst``). ``make signoff`` now builds the base to GDS, then
+the ECO on its final database, and runs the route check, the own checks
+and the command on each, with ``signoff/scid.toml`` on the base and
+``signoff/scid_flush.toml`` on the ECO.
+
+The first ``make signoff-record``, from a clean clone of 22bf007, ended
+SIGNOFF OPEN on the base and SIGNOFF FAIL on the ECO, with
+``parasitics`` failing and ``power`` and ``ir`` in error. The added stale
+flags were named with plain brackets, which the extraction and the
+netlist did not agree on (``runs/eco_flush.rst``, section Whole run). The
+record was not kept.
+
+``make signoff-record`` from a clean clone of 5640e08, beside the project's
+folder and with no other large job, took 60 minutes and ended SIGNOFF OPEN
+on both configurations. The base wrote the same 14 figures as the record
+of release 1.1, and the ECO's 14 figures were added under ``scid_flush``
+(commit ce88635).
+
+::
+
+   SIGNOFF OPEN scid (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 146 s
+   SIGNOFF OPEN scid_flush (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``scid``)
+     - Release 1.2 (``scid_flush``)
+     - Cause
+   * - Setup slack
+     - +99.7 ps
+     - +61.6 ps
+     - The flush decode reaches the entries' open flags
+   * - Hold slack
+     - +6.939 ps
+     - +6.015 ps
+     - Rerouted neighbours of the ECO's nets
+   * - Cell area
+     - 13,156.9 um2
+     - 13,160.0 um2
+     - 358 cells added, 353 removed
+   * - Wire length
+     - 802,818 um
+     - 808,359 um
+     - 684 nets routed again, some on longer paths past the ECO's cells
+   * - Power
+     - 129.267 mW
+     - 129.278 mW
+     - 
+   * - Synthesized cells
+     - 70,873
+     - 70,049
+     - The ECO's ``files.synth`` is the netlist of the patched RTL, which
+       synthesis made anew
+   * - Timed endpoints
+     - 75,756
+     - 75,760
+     - The added stale flags
+
+The mutant check of both configurations ran its proofs under the same
+processor limits as before, so both ``tool:`` rows stand. No release run
+(``--release``) was made on release 1.2, because its bars allow no open
+item and the mutant item is open, as in the release runs of 1.0 and 1.1.
