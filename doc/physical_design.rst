@@ -727,3 +727,46 @@ GDS and the views, the ECO included, and then runs ``make check-route``,
 build/signoff``. All three run whatever fails first, and the target fails
 if any of them failed. The sign-off run takes about half an hour and up to
 36 GB, so you start it only when no other large job runs on the machine.
+
+Functional ECO
+--------------
+
+A late functional change is made on the final database, so that the
+released layout stays as it was everywhere else. The flush of release 1.2
+was made this way, and its run record is ``runs/eco_flush.rst``. You run
+the stages after the base flow with make, each in ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+   * - ``eco-src``, ``eco-synth``
+     - Applies ``eco/*.patch`` to a copy of the sources and synthesizes the
+       patched RTL with the block's script
+   * - ``eco-patch``
+     - ``scripts/eco_patch.py`` finds the registers whose next state or
+       clock gate enable changes, plans the rewired gates, the copied cones
+       and the swept cells, and writes the edits as Tcl
+   * - ``eco-route``
+     - ``flow/eco_flush.tcl`` takes out the fill, applies the edits, places
+       the new cells with every other cell locked, and routes only the nets
+       whose pins changed
+   * - ``eco-repair``
+     - ``flow/eco_flush_repair.tcl`` repairs timing on the extracted wires
+       with every start cell kept as it is
+   * - ``eco-final``, ``eco-views``
+     - Fill, final database, netlist, GDS and hand-off views
+   * - ``eco-check-route``, ``eco-checks``, ``eco-equiv``
+     - Route check in both modes, the project's own checks, and the
+       equivalence proofs against the patched RTL
+
+The base layers hold no spare cells, so every ECO needs free sites and a
+new placement of its cells, and is never metal-only. The patch copies a
+cone gate by gate only where the solver cannot prove a net of the base
+equal to it, so the number of added cells stays near what the change
+itself needs. A register behind a clock gate changes by its gate's enable,
+and the patch rewires the gate in place, which it does only when every
+register behind that gate takes the same new enable. New cells take
+escaped names as the netlist reader gives them, because otherwise the
+netlist, the DEF and the extraction name their pins differently.
