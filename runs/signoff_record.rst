@@ -420,3 +420,35 @@ The mutant check of both configurations ran its proofs under the same
 processor limits as before, so both ``tool:`` rows stand. No release run
 (``--release``) was made on release 1.2, because its bars allow no open
 item and the mutant item is open, as in the release runs of 1.0 and 1.1.
+
+Whole run from the tag of release 1.2
+-------------------------------------
+
+``make signoff`` ran from a clean clone of the tag ``v1.2`` (aae40c6),
+beside the project's folder, and took 58 minutes. It rebuilt both layouts
+with the figures of the record. ``signoff/scid.toml`` ended SIGNOFF OPEN
+with 28 checks passed, ``record`` (16 of 16) among them.
+``signoff/scid_flush.toml`` ended SIGNOFF FAIL with 29 checks passed,
+``record`` (16 of 16) and ``goals`` among them, the mutant item open, and
+``faults`` in error on all 12 deliberate bugs, because the disk filled
+while the command copied the project once for each of them:
+
+::
+
+   ERROR faults       0 of 12 items passed, 7 s
+           error flush_push_wins: the project could not be copied: [Errno 28] No space left on device
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL scid_flush (not signed off): 29 passed; failed: faults; open: mutants; not applicable: antenna, rebuilt, levels
+
+The machine then had 5.4 GB free, with the build folders of earlier whole
+runs and a CI clone still on it. Once those were removed (46 GB free),
+``signoff run signoff/scid_flush.toml --only faults`` in the same clone
+caught all 12 bugs in 146 s, as in the recorded run:
+
+::
+
+   PASS  faults       12 of 12 items passed, 146 s
+           note: the project is over 3 GB, so its copies lack 108 built files of over 1 MB; a fault's needs = [paths] adds some
+
+A whole run therefore needs well over 5 GB free beside its own build
+folder, because the fault copies go to the system's temporary folder.
