@@ -120,6 +120,7 @@ module scid #(
   logic        combine_enable;
   logic [7:0]  rv_sequence;
   logic [19:0] slot_length;
+  logic        flush;
   logic [15:0] open_entries;
   logic [2:0]  queued;
   logic        frontend_busy;
@@ -154,6 +155,7 @@ module scid #(
     .combine_enable         (combine_enable),
     .rv_sequence            (rv_sequence),
     .slot_length            (slot_length),
+    .flush                  (flush),
     .open_entries           (open_entries),
     .frontend_busy          (frontend_busy),
     .decoder_busy           (decoder_busy),
@@ -203,6 +205,7 @@ module scid #(
     .combine_enable    (combine_enable),
     .rv_sequence       (rv_sequence),
     .slot_length       (slot_length),
+    .flush             (flush),
     .descriptor_waiting(descriptor_waiting),
     .decide            (decide),
     .job_valid         (job_valid),

@@ -18,6 +18,7 @@ module scid_core_regs (
   output logic        combine_enable,
   output logic [7:0]  rv_sequence,
   output logic [19:0] slot_length,
+  output logic        flush,
 
   input  logic [15:0] open_entries,
   input  logic        frontend_busy,
@@ -79,6 +80,9 @@ module scid_core_regs (
   assign write_ctrl = (state == STATE_EXECUTE) && captured_write && (captured_address == 10'h001);
   assign write_rv_sequence = (state == STATE_EXECUTE) && captured_write && (captured_address == 10'h002);
   assign write_slot_length = (state == STATE_EXECUTE) && captured_write && (captured_address == 10'h003);
+
+  // CTRL bit 1 frees every entry at the edge that ends the execute cycle (release 1.2)
+  assign flush = write_ctrl && captured_strobe[0] && captured_data[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

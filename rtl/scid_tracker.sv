@@ -12,6 +12,7 @@ module scid_tracker (
   input  logic        combine_enable,
   input  logic [7:0]  rv_sequence,
   input  logic [19:0] slot_length,
+  input  logic        flush,
 
   output logic        descriptor_waiting,
   input  logic        decide,
@@ -111,6 +112,28 @@ module scid_tracker (
       desc_ready <= 1'b1;
     end else begin
       desc_ready <= (queue_count_next != 3'(QUEUE_DEPTH));
+    end
+  end
+
+  // Flush boundary (release 1.2): descriptors accepted up to the flush's edge are stale
+  // A handshake at the flush's own edge counts as before it, so the flush wins over the push.
+  logic [QUEUE_DEPTH-1:0] queue_stale;
+  logic                   job_stale;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      queue_stale <= '1;
+    end else if (queue_push) begin
+      queue_stale[queue_write_pointer] <= 1'b0;
+    end
+  end
+
+  // The descriptor under decision, then its job until the next load, is stale once a flush comes
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      job_stale <= 1'b1;
+    end else if (queue_pop) begin
+      job_stale <= queue_stale[queue_read_pointer];
     end
   end
 
@@ -456,7 +479,7 @@ module scid_tracker (
     chosen_evict = 1'b0;
     if (!legal) begin
       chosen_kind = KIND_ILLEGAL;
-    end else if (!combine_enable) begin
+    end else if (!combine_enable || job_stale || flush) begin
       chosen_kind = KIND_ALONE;
     end else if (initial_transmission) begin
       if (any_reserved && free_found) begin
@@ -697,7 +720,8 @@ module scid_tracker (
   logic [1:0] new_second_index;
   logic [5:0] new_timer;
 
-  assign write_entry = (state == STATE_HOLD) && commit && job_use_entry;
+  // A job decided before a flush keeps its decision, and only its entry update is dropped
+  assign write_entry = (state == STATE_HOLD) && commit && job_use_entry && !job_stale && !flush;
 
   always_ff @(posedge clk) begin
     if (state == STATE_OFFER) begin
@@ -736,6 +760,8 @@ module scid_tracker (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        entry_open[number] <= 1'b0;
+      end else if (flush) begin
         entry_open[number] <= 1'b0;
       end else if (selected) begin
         entry_open[number] <= new_open;
