@@ -39,6 +39,17 @@ set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 10
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
+# Keep both tie cells of every metal revision bit
+# Synthesis removes a cell that nothing reads, which is what the spare cell
+# of each bit is. A later change on the metal layers alone moves the bit's
+# wire to it, so it must stay, under its name.
+set metal_cells [get_cells {u_csr.u_metal_revision.g_bit[*].u_low u_csr.u_metal_revision.g_bit[*].u_high}]
+if {[llength $metal_cells] == 0 || [llength $metal_cells] % 2 != 0} {
+  error "synthesis: found [llength $metal_cells] metal revision tie cells, expected a pair for each bit"
+}
+set_dont_touch $metal_cells
+puts "synthesis: kept [llength $metal_cells] metal revision tie cells"
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
