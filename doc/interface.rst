@@ -218,8 +218,8 @@ the soft-buffer window, while the core is in reset completes with SLVERR
 and read data 0. An access to an unmapped address, or a write to a
 read-only one, completes with SLVERR and has no effect, and such a read
 returns 0. Unused register bits read 0. Writes honor ``axil_wstrb``.
-``ID`` and ``SB_ENTRY`` are in the AXI domain and answer while the core is
-in reset.
+``ID``, ``METAL_REV`` and ``SB_ENTRY`` are in the AXI domain and answer
+while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +301,14 @@ in reset.
      - AXI
      - 0
      - Bits 3:0: entry shown in the soft-buffer window
+   * - 0x044
+     - ``METAL_REV``
+     - RO
+     - AXI
+     - 0
+     - Bits 7:0: metal revision of the layout (from release 1.3), 0 in
+       release 1.3. A later change on the metal layers alone can set any
+       bit, so software reads it to tell such layouts apart
    * - 0x800 to 0xBFC
      - ``SB_WINDOW``
      - RO

@@ -284,6 +284,17 @@ reads when the flush comes. The cases:
 Ticks that wait while a decision reads the table are applied afterwards as
 before; they find no open entry left from before the flush.
 
+Metal revision (from release 1.3)
+---------------------------------
+
+``METAL_REV`` gives the metal revision of the layout in bits 7:0. It is 0
+in release 1.3, and a later change on the metal layers alone can set any of
+its bits without new base layers. Each bit is driven by a tie cell of its
+own, and a tie cell of the other polarity stands beside it with its output
+open, so that such a change only moves the bit's wire from one to the
+other. The register is in the AXI domain and answers while the core is in
+reset, as ``ID`` does. ``ID`` keeps its value in every revision.
+
 Combining
 ---------
 

@@ -39,6 +39,8 @@ module scid_csr #(
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
   localparam logic [31:0] IDENTIFIER = 32'h5C1D0000 + 32'(LIST_SIZE);
+  localparam int METAL_REVISION_BITS = 8;
+  localparam logic [METAL_REVISION_BITS-1:0] METAL_REVISION = 8'd0;
 
   // Word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -46,6 +48,7 @@ module scid_csr #(
   localparam logic [9:0] ADDRESS_SLOT_LEN = 10'h003;
   localparam logic [9:0] ADDRESS_ERRORS = 10'h009;
   localparam logic [9:0] ADDRESS_SB_ENTRY = 10'h010;
+  localparam logic [9:0] ADDRESS_METAL_REV = 10'h011;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -148,9 +151,19 @@ module scid_csr #(
 
   assign write_local = (write_address == ADDRESS_SB_ENTRY);
   assign write_to_core = (write_address >= ADDRESS_CTRL) && (write_address <= ADDRESS_SLOT_LEN);
-  assign read_local = (read_address == ADDRESS_ID) || (read_address == ADDRESS_SB_ENTRY);
+  assign read_local = (read_address == ADDRESS_ID) || (read_address == ADDRESS_METAL_REV) || (read_address == ADDRESS_SB_ENTRY);
   assign read_window = (read_address[9:8] == 2'b10);
   assign read_to_core = ((read_address >= ADDRESS_CTRL) && (read_address <= ADDRESS_ERRORS)) || read_window;
+
+  // Metal revision from tie cells
+  logic [METAL_REVISION_BITS-1:0] metal_revision;
+
+  scid_metal_revision #(
+    .WIDTH(METAL_REVISION_BITS),
+    .VALUE(METAL_REVISION)
+  ) u_metal_revision (
+    .revision(metal_revision)
+  );
 
   // Soft-buffer window entry
   always_ff @(posedge clk) begin
@@ -268,6 +281,9 @@ module scid_csr #(
     end else if (read_start && !read_to_core) begin
       if (read_address == ADDRESS_ID) begin
         axil_rdata <= IDENTIFIER;
+        axil_rresp <= RESPONSE_OKAY;
+      end else if (read_address == ADDRESS_METAL_REV) begin
+        axil_rdata <= 32'(metal_revision);
         axil_rresp <= RESPONSE_OKAY;
       end else if (read_local) begin
         axil_rdata <= {28'd0, window_entry};

@@ -27,8 +27,8 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Collect the design and its models
-    # RTL runs take the project's models of the SRAMs and clock gates, and
-    # netlist runs the SRAM models with the kit's cells.
+    # RTL runs take the project's models of the SRAMs, clock gates and tie
+    # cells, and netlist runs the SRAM models with the kit's cells.
     # The models report to the testbench's idle-check package, which comes first.
     models = [str(ROOT / "tb" / "scid_idle_pkg.sv")]
     models += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
@@ -41,6 +41,7 @@ def main():
             mode = "netlist"
         else:
             design = [str(pathlib.Path(path).resolve()) for path in arguments.rtl] if arguments.rtl else design_rtl_files()
+            models += sorted(str(path) for path in (ROOT / "tests" / "models").glob("*.sv"))
             command = "CHECK_SIMULATE_RTL"
             mode = "rtl"
         for path in design + models:

@@ -55,7 +55,7 @@ print(f"period_ns={design['clocks'][0]['period_ns']}")
 print(f"budget_seconds={bench.get('seconds') or 40}")
 EOF
 )"
-model_files=(tb/models/*.sv)
+model_files=(tb/models/*.sv tests/models/*.sv)
 
 # Compile the bench's packages ahead of the models that use them
 package_files=()

@@ -15,7 +15,7 @@ copy=${2:?usage: idle_fault.sh gate|macro|silent FOLDER}
 rm -rf "$copy"
 mkdir -p "$copy/tests"
 cp -r "$root/rtl" "$root/tb" "$root/design.json" "$copy/"
-cp "$root/tests/run_bench.sh" "$copy/tests/"
+cp -r "$root/tests/run_bench.sh" "$root/tests/models" "$copy/tests/"
 ln -s "$root/tests/cases" "$copy/tests/cases"
 
 # Put the fault in, exactly once
