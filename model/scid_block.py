@@ -21,6 +21,10 @@ CTRL_FLUSH = 0x2
 RV_SEQ_RESET = 0x78
 SLOT_LEN_RESET = 552960
 
+# Metal revision of this layout
+METAL_REVISION = 0
+METAL_REVISION_MASK = 0xFF
+
 ADDRESS_ID = 0x000
 ADDRESS_CTRL = 0x004
 ADDRESS_RV_SEQ = 0x008
@@ -32,6 +36,7 @@ ADDRESS_RESTARTS = 0x01C
 ADDRESS_EVICTIONS = 0x020
 ADDRESS_ERRORS = 0x024
 ADDRESS_SB_ENTRY = 0x040
+ADDRESS_METAL_REV = 0x044
 WINDOW_BASE = 0x800
 WINDOW_WORDS = 256
 
@@ -225,6 +230,8 @@ class Block:
             return ID_BASE + self.list_size, OKAY
         if address == ADDRESS_SB_ENTRY:
             return self.sb_entry, OKAY
+        if address == ADDRESS_METAL_REV:
+            return METAL_REVISION & METAL_REVISION_MASK, OKAY
 
         core_values = {
             ADDRESS_CTRL: lambda: self.ctrl,

@@ -81,6 +81,7 @@ READ_MASKS = {
     block.ADDRESS_EVICTIONS: 0xFFFFFFFF,
     block.ADDRESS_ERRORS: 0xFFFFFFFF,
     block.ADDRESS_SB_ENTRY: 0xF,
+    block.ADDRESS_METAL_REV: 0xFFFFFFFF,
 }
 CORE_ADDRESSES = (block.ADDRESS_CTRL, block.ADDRESS_RV_SEQ, block.ADDRESS_SLOT_LEN, block.ADDRESS_STATUS,
                   block.ADDRESS_DECODED, block.ADDRESS_CRC_FAIL, block.ADDRESS_RESTARTS,
@@ -1224,7 +1225,7 @@ def case_axi(case):
     # Reset values
     case.note("reset values")
     for address in (block.ADDRESS_ID, block.ADDRESS_CTRL, block.ADDRESS_RV_SEQ, block.ADDRESS_SLOT_LEN,
-                    block.ADDRESS_STATUS, block.ADDRESS_SB_ENTRY):
+                    block.ADDRESS_STATUS, block.ADDRESS_SB_ENTRY, block.ADDRESS_METAL_REV):
         case.read(address)
     case.read_counters()
 
@@ -1252,9 +1253,11 @@ def case_axi(case):
 
     # Error responses, with no effect
     case.note("SLVERR")
-    for address in (0x028, 0x03C, 0x044, 0x100, 0x7FC, 0xC00, 0xFFC):
+    for address in (0x028, 0x03C, 0x048, 0x100, 0x7FC, 0xC00, 0xFFC):
         case.read(address)
         case.write(address, 0xFFFFFFFF)
+    case.write(block.ADDRESS_METAL_REV, 0xFFFFFFFF)
+    case.read(block.ADDRESS_METAL_REV)
     for address in (block.ADDRESS_ID, block.ADDRESS_STATUS, block.ADDRESS_DECODED, block.ADDRESS_ERRORS,
                     window_address(0), window_address(255)):
         case.write(address, 0x00000000, order=1)
@@ -1362,6 +1365,7 @@ def case_core_reset(case):
     case.read(block.ADDRESS_CTRL)
     case.read(window_address(3))
     case.read(block.ADDRESS_ID)
+    case.read(block.ADDRESS_METAL_REV)
     case.read(block.ADDRESS_SB_ENTRY)
     case.write(block.ADDRESS_CTRL, 0)
     case.write(block.ADDRESS_SB_ENTRY, 6)
@@ -1376,6 +1380,7 @@ def case_core_reset(case):
     case.read(block.ADDRESS_RV_SEQ)
     case.read(block.ADDRESS_SLOT_LEN)
     case.read(block.ADDRESS_SB_ENTRY)
+    case.read(block.ADDRESS_METAL_REV)
 
     # Entries from before the reset are gone
     case.note("after reset")

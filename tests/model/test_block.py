@@ -7,7 +7,9 @@ reservations numbered from the job's own index, E compared for equality
 only, narrowing skipped (first hit taken), eviction of the nearest entry,
 eviction allowed for an entry due in the current slot, expiry 32 ticks after
 the commit whatever the offsets, the front-end job's entry left to expire,
-a length error that still commits, and window lanes packed in reverse.
+a length error that still commits, window lanes packed in reverse, and
+METAL_REV answering SLVERR in core reset, taking writes, or returning its
+unused bits.
 """
 
 import pytest
@@ -283,6 +285,27 @@ def test_register_reset_values_and_access():
     assert model.read_register(block.WINDOW_BASE) == (0, block.SLVERR)
     assert model.read_register(block.ADDRESS_ID) == (0x5C1D0006, block.OKAY)
     model.hold_core_reset(False)
+
+
+def test_metal_revision_register():
+    model = Block()
+    expected = (block.METAL_REVISION, block.OKAY)
+    assert block.METAL_REVISION == 0
+    assert model.read_register(block.ADDRESS_METAL_REV) == expected
+
+    # Check read-only, in and out of core reset
+    for in_reset in (False, True, False):
+        model.hold_core_reset(in_reset)
+        assert model.read_register(block.ADDRESS_METAL_REV) == expected
+        for strobe in (0x1, 0xF):
+            assert model.write_register(block.ADDRESS_METAL_REV, 0xFFFFFFFF, strobe) == block.SLVERR
+            assert model.read_register(block.ADDRESS_METAL_REV) == expected
+        assert model.read_register(block.ADDRESS_ID) == (0x5C1D0008, block.OKAY)
+
+
+def test_metal_revision_unused_bits(monkeypatch):
+    monkeypatch.setattr(block, "METAL_REVISION", 0xFFFFFF25)
+    assert Block().read_register(block.ADDRESS_METAL_REV) == (0x25, block.OKAY)
 
 
 def test_rv_sequence_register():
