@@ -51,6 +51,34 @@ set reserved_every 4
 # Placement
 set place_density 0.70
 
+# Spare cells
+# Islands stand where they reach every cell of the function within
+# spare_reach (x plus y), 8 um inside the 40 um that a metal-only change
+# may wire, which leaves room for the moves of legalization and repair. The
+# mix follows the cells that the flush ECO of release 1.2 added, which were
+# mostly inverters and AND-OR functions, and every island holds every kind.
+set spare_reach 32
+set spare_site_pitch 4
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_mix {
+  inv_x1 {INVx1_ASAP7_75t_L 4}
+  inv_x3 {INVx3_ASAP7_75t_L 1}
+  buf_x2 {BUFx2_ASAP7_75t_L 1}
+  buf_x4 {BUFx4f_ASAP7_75t_L 1}
+  hold   {HB1xp67_ASAP7_75t_L 2}
+  nand2  {NAND2x1_ASAP7_75t_L 2}
+  nand3  {NAND3x1_ASAP7_75t_L 2}
+  nor2   {NOR2x1_ASAP7_75t_L 2}
+  nor3   {NOR3x1_ASAP7_75t_L 1}
+  aoi21  {AOI21x1_ASAP7_75t_L 2}
+  oai21  {OAI21x1_ASAP7_75t_L 2}
+  aoi22  {AOI22x1_ASAP7_75t_L 2}
+  oai22  {OAI22x1_ASAP7_75t_L 1}
+  xor2   {XOR2x1_ASAP7_75t_L 1}
+  flop   {SDFHx1_ASAP7_75t_L 2}
+}
+
 # Stages after placement
 set late_threads 8
 

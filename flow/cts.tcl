@@ -15,6 +15,17 @@ foreach lib $env(FLOW_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
+# Keep the spare flip-flops from now on
+# They stayed free for the tree builder, which stops at a kept register.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept spare flip-flops kept"
+
 # Source the constraints again on the built trees
 # Port budgets count from the mean clock arrival at the registers, which
 # the sign-off helper finds once clock_tree_built is set and the clocks are

@@ -8,6 +8,9 @@ apply_padding
 # Spread the cells
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Add the spare-cell islands
+source [file join [file dirname [info script]] spares.tcl]
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

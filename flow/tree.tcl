@@ -224,13 +224,13 @@ puts "tree: chains reordered by clock leaf, $leaf_changes changes of leaf net al
 
 # Remove buffers that drive nothing now
 # Placement repair had buffered some long chain links, which the new order
-# leaves without loads.
+# leaves without loads. Spare buffers are kept.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
