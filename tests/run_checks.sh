@@ -62,6 +62,7 @@ rm -rf "$generated"
 mkdir -p "$generated"
 python3 $cases/make_clock_skew_case.py "$generated"
 python3 $cases/make_scan_cases.py "$generated"
+python3 $cases/make_spare_cells_case.py "$generated"
 for path in "$generated"/*; do
   runs=$((runs + 1))
   if cmp -s "$path" "$cases/$(basename "$path")"; then
@@ -82,6 +83,9 @@ expect dfm_clock_trunk 1 '^FAIL: 3\.880 um of clock trunk wire off M6 and M7' \
 expect clock_skew 1 '^FAIL: core_clk insertion delay 4[0-9][0-9]\.[0-9] ps' \
   env CHECK_DEF=$cases/clock_skew_bad.def CHECK_SDC=$cases/clock_skew_bad.sdc CHECK_SPEF=$cases/clock_skew_bad.spef \
   $layout scripts/clock_skew.tcl
+
+expect spare_power_none 2 '^FAIL: spare_power cannot run: no spare gates in [^ ]*clock_skew_bad\.def$' \
+  env CHECK_DEF=$cases/clock_skew_bad.def CHECK_SDC=$cases/clock_skew_bad.sdc $layout scripts/spare_power.tcl
 
 # Hold-buffer count on layouts that cannot be read
 expect hold_buffers_missing 2 '^FAIL: hold_buffers cannot run: CHECK_DEF names [^ ]*missing\.def, which cannot be read' \
@@ -108,6 +112,21 @@ expect vt_share 1 '^FAIL: SLVT share 37\.50% of 8 cells' \
   python3 scripts/vt_share.py --def $cases/vt_share_bad.def
 expect outline 1 '^FAIL: aspect 1\.0000' \
   python3 scripts/outline.py --def $cases/outline_bad.def --netlist $cases/outline_bad.v
+
+# Spare-cell islands
+# The bad case misses every target, so each expected FAIL line gets a run.
+spare_cells_bad=(python3 scripts/spare_cells.py --def $cases/spare_cells_bad.def)
+expect spare_cells_island 1 '^FAIL: island 01 lacks xor2$' "${spare_cells_bad[@]}"
+expect spare_cells_name 1 '^FAIL: 1 spare with a name that does not parse: spare_i7_inv_x1_0$' "${spare_cells_bad[@]}"
+expect spare_cells_kind 1 '^FAIL: 1 spare of an unknown kind: spare_i01_mux2_0 \(mux2\)$' "${spare_cells_bad[@]}"
+expect spare_cells_master 1 '^FAIL: 1 spare with the wrong master: spare_i01_nand2_1 is NOR2x1_ASAP7_75t_L' "${spare_cells_bad[@]}"
+expect spare_cells_count 1 '^FAIL: 33 spare cells \(800 to 1600\)$' "${spare_cells_bad[@]}"
+expect spare_cells_distance 1 '^FAIL: largest distance 60\.050 um from u_far to a complete island, 1 of 5 cells beyond 40 um$' \
+  "${spare_cells_bad[@]}"
+expect spare_cells_good 0 '^PASS: largest distance 26\.715 um from u_decoder/g_path\[4\]\.u_cell_84' \
+  python3 scripts/spare_cells.py --def $cases/spare_cells_good.def
+expect spare_cells_empty 2 '^FAIL: spare_cells cannot run: [^ ]*outline_bad\.def has no components$' \
+  python3 scripts/spare_cells.py --def $cases/outline_bad.def
 
 # Simulations
 expect xprop_reset_rtl 1 '^FAIL: rtl run, 1 of 8 control outputs unknown' \
