@@ -51,3 +51,77 @@ reason = "no register has a writable bit above bit 19 (SLOT_LEN is the widest, w
 what = "unread_input"
 names = ["desc_data[63]"]
 reason = "bit 63 of the descriptor is reserved and ignored, as the interface specification states"
+
+# Deliberate flush bugs
+[[fault]]
+patch = "tests/faults/flush_queue_unmarked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_push_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_next_push_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_scan_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_scan_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_scan_final.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_choice_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_after_choice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_commit_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_before_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_commit_same_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_after_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_tick_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_expiry_tick.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_needs_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_answered_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_clears_window.patch"
+fails = "bench"
+
+# Metal revision bug that the register run must catch
+[[fault]]
+patch = "tests/faults/metal_revision_bit.patch"
+fails = "bench"
