@@ -93,7 +93,7 @@ foreach {x y} [string trim $sites] {
   }
   for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
     set tie [add_spare ${prefix}_tie_$tie_count $spare_tie_cell $x $y]
-    set net [odb::dbNet_create $block ${prefix}_tie_$tie_count]
+    set net [odb::dbNet_create $block ${prefix}_tie_${tie_count}_low]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net
