@@ -204,10 +204,13 @@ The flush ECO on release 1.1
 The flush of release 1.2 (``CTRL`` bit 1) was reviewed against the
 specification, the tracker and register RTL of release 1.1 and the ECO
 method. Rows H1 to H11 are the cases of the specification's section Flush
-(from release 1.2), each with the deliberate bug under ``eco/faults`` that
-its test catches. Rows F1 to F5 are the findings of that review. The steps
-named in the last column are the progress labels of the bench run
-``test=tracker`` on the patched copy.
+(from release 1.2), each with the deliberate bug that its test catches.
+Rows F1 to F5 are the findings of that review. The steps named in the last
+column are the progress labels of the bench run ``test=tracker``. In
+release 1.2 these ran on the patched copy, with the bugs under
+``eco/faults`` and the ECO's own configuration. From release 1.3 the flush
+is part of the sources, the bugs are under ``tests/faults`` and listed in
+``signoff/scid.toml``, and five more pin single edges (row G3).
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +347,66 @@ named in the last column are the progress labels of the bench run
        figures of the run, and the project's own scripts measure the rest.
      - ``signoff run --only lock`` on the ECO's configuration, and its
        whole run
+
+The base re-spin of release 1.3
+-------------------------------
+
+Release 1.3 folds the flush into the sources, adds the metal revision
+register and spare-cell islands, and lays the block out again. The request
+was reviewed against the requirements, the locked testbench, the flush
+patches and the project's own checks, for cases that fail in ordinary
+operation, at mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A metal revision field inside ``ID`` breaks the first metal change
+       that sets it: the testbench reads the list size from ``ID`` bits
+       15:0 and stops every run unless it reads 4, 6 or 8, and software
+       compares ``ID`` whole. Release 1.3 reads 0, so nothing shows until
+       then.
+     - Blocks the next change
+     - ``ID`` stays as it is. The revision has its own read-only register,
+       ``METAL_REV`` at 0x044, in the AXI domain, answering in core reset
+       as ``ID`` does.
+     - Bench ``test=axi`` (read against the model, and a write answered
+       with SLVERR) and ``test=core_reset`` (read in and after reset); the
+       fault ``metal_revision_bit``, which sets bit 5, is caught by the
+       bench
+   * - G2
+     - Spare flip-flops kept out of the chains fail the scan-shift check,
+       which leaves no scan flop out, a tied clock pin fails the route
+       check's unclocked-register check, and a kept flip-flop stops the
+       tree builder.
+     - Breaks CI and the whole run
+     - Spare flip-flops are scan flops in the chains, clocked from ungated
+       ``core_clk`` leaves, free during the tree stage and kept after it,
+       with their data input tied low.
+     - ``scripts/scan_shift.py`` on the final netlist with the spares in
+       the chains, and the route check in both modes (run record of
+       release 1.3)
+   * - G3
+     - A simulation-only check of each flush's landing edge has no lawful
+       place: the RTL may hold no system task, the bench may not reach
+       inside the design, and gate-level runs carry no assertions.
+     - Leaves a weakness open
+     - Every flush step that aims at an edge has a fault that breaks the
+       flush only at that edge, so ``faults`` fails when a step moves off
+       its edge. ``faults`` runs in CI.
+     - ``make test-faults`` in CI, and one case moved by one edge, seen to
+       fail (run record of release 1.3)
+   * - G4
+     - Applying all of release 1.2's patches to the sources points the
+       bench list at ``build/eco/src``, which nothing builds once the flush
+       patches leave, so every bench run stops with no commands.
+     - Breaks every run
+     - Only the RTL, model and case-generator patches and the tracker cases
+       are applied. The two design patches are dropped.
+     - ``signoff run --only design,bench`` on ``signoff/scid.toml``

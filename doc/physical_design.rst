@@ -35,7 +35,8 @@ database and a DEF under ``build/flow/``, and its log under
      - Power grid and reserved tracks
      - ``power.odb``, ``power.def``
    * - ``place``
-     - Placement, port buffers, repair and timing report
+     - Placement, spare-cell islands, port buffers, repair and timing
+       report
      - ``placed.odb``, ``placed.def``
    * - ``stitch``
      - Scan chains by place, port buffers and the ``scan_en`` tree
@@ -77,6 +78,9 @@ database and a DEF under ``build/flow/``, and its log under
    * - ``check-route``
      - Route check in both modes
      - ``logs/check_route_func.log``, ``logs/check_route_shift.log``
+   * - ``spare-cells``, ``spare-power``
+     - Spare islands by kind and distance, and the spares' power at TT
+     - ``logs/spare_cells.log``, ``logs/spare_power.log``
    * - ``final-checks``
      - The project's own checks on the final layout and netlist
      - ``logs/``, ``checks/``
@@ -728,13 +732,110 @@ build/signoff``. All three run whatever fails first, and the target fails
 if any of them failed. The sign-off run takes about half an hour and up to
 36 GB, so you start it only when no other large job runs on the machine.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the base layers carry spare cells, so that a later change
+can be made on M1 and above alone. The placement stage runs
+``flow/spares.tcl`` right after global placement, when the logic has its
+place. ``scripts/spare_sites.py`` then picks island sites on a 4 um grid
+outside the macros, greedily, until every cell of the function lies within
+32 um (x plus y) of a site, and drops a site whose cells the others reach.
+The 8 um left to the 40 um that a metal change is wired over covers the
+moves of legalization and repair. The islands follow the logic (front end
+in the west, decoder in the centre and east, output unit in the north-east,
+control and CSR in the north) and none stands over a macro.
+
+Each island holds the same 26 spares. The mix follows the 358 cells that
+the flush ECO of release 1.2 added: 81 inverters, 18 buffers, 5
+flip-flops, and AND-OR and OR-AND gates (``AO32``, ``OA332``, ``AND3`` to
+``AND5``) for most of the rest, which a metal change builds from NAND, NOR,
+AOI and OAI gates and inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per island
+   * - ``inv_x1``, ``inv_x3``
+     - ``INVx1``, ``INVx3``
+     - 4, 1
+   * - ``buf_x2``, ``buf_x4``
+     - ``BUFx2``, ``BUFx4f``
+     - 1, 1
+   * - ``hold``
+     - ``HB1xp67``
+     - 2
+   * - ``nand2``, ``nand3``, ``nor2``, ``nor3``
+     - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - 2, 2, 2, 1
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2, 2, 2, 1
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+
+All are LVT. Each island ties the inputs of its spares to its own
+``TIELOx1`` cells, 16 inputs to a tie cell, and the spare outputs stay
+open. Spare gates and ties are set do-not-touch when they are created, so
+no later stage resizes, buffers, removes or moves them beyond legalization.
+The spare flip-flops are scan flops: their clock pin is on the ungated
+``core_clk``, their scan enable on ``scan_en`` and their data input tied
+low, and the stitching puts them into the chains like any other flop. They
+stay free through the tree stage, because the tree builder stops at a kept
+register, and the timing stage after it keeps them. The tree stage's
+removal of unloaded buffers leaves kept cells alone. The DFM padding
+applies to the spares with five or more signal pins (``AOI22``, ``OAI22``
+and the flip-flops) as to any other cell.
+
+The two tie cells of each ``METAL_REV`` bit (``u_low`` and ``u_high`` of
+``u_csr.u_metal_revision.g_bit[i]``) are kept through synthesis by name,
+and the same script sets the high tie beside the low one and keeps both and
+the bit's wire.
+
+``make spare-cells`` counts the spares by kind and island and measures
+every cell of the function to the nearest complete island, and ``make
+spare-power`` gives their leakage and the spare flops' clock power at TT.
+Both run in ``final-checks``.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+You make a later change on the final database of the release, with its
+cells and fill in place. Synthesize the changed RTL and find the changed
+logic as for a functional ECO, then build it from spare cells of the
+nearest islands: disconnect each spare's inputs from its island tie and
+connect them and its output to the nets of the change, remove the wires of
+every net whose pins changed, and route those nets incrementally. To set a
+``METAL_REV`` bit, move the bit's wire from the pin ``L`` of its ``u_low``
+cell to the pin ``H`` of the ``u_high`` cell beside it, and change the
+value in ``rtl/scid_csr.sv`` to match, or the equivalence proofs fail. The
+change then needs a configuration of its own with a ``[frozen]`` table
+that starts from the release's final DEF and keeps ``base_layers`` (the
+same cells in the same places, fill included) with ``ports``, ``pins``,
+``pin_order`` and ``outline`` (``signoff help logic``, section frozen).
+The ``logic`` kind allows only sizes, buffers and swaps, so it does not
+fit a functional change.
+A spare flip-flop that a change uses leaves its chain position as it is,
+so the chain stays whole and the new register stays testable.
+
 Functional ECO
 --------------
 
-A late functional change is made on the final database, so that the
-released layout stays as it was everywhere else. The flush of release 1.2
-was made this way, and its run record is ``runs/eco_flush.rst``. You run
-the stages after the base flow with make, each in ``build/eco``:
+A late functional change that cannot be built from spare cells is made on
+the final database as an ECO with new cells, so that the released layout
+stays as it was everywhere else. The flush of release 1.2 was made this way
+on release 1.1, and its run record is ``runs/eco_flush.rst``. Its
+configuration and patches stay in the commits of release 1.2. The ECO
+targets of ``eco/eco.mk`` are active while ``eco/`` holds patches of the
+sources, and its sign-off configuration is named by ``ECO_CONFIG``
+(``signoff/scid_eco.toml`` by default). You run the stages after the base
+flow with make, each in ``build/eco``:
 
 .. list-table::
    :header-rows: 1
@@ -749,24 +850,26 @@ the stages after the base flow with make, each in ``build/eco``:
        clock gate enable changes, plans the rewired gates, the copied cones
        and the swept cells, and writes the edits as Tcl
    * - ``eco-route``
-     - ``flow/eco_flush.tcl`` takes out the fill, applies the edits, places
+     - ``flow/eco_cones.tcl`` takes out the fill, applies the edits, places
        the new cells with every other cell locked, and routes only the nets
        whose pins changed
    * - ``eco-repair``
-     - ``flow/eco_flush_repair.tcl`` repairs timing on the extracted wires
+     - ``flow/eco_cones_repair.tcl`` repairs timing on the extracted wires
        with every start cell kept as it is
    * - ``eco-final``, ``eco-views``
      - Fill, final database, netlist, GDS and hand-off views
    * - ``eco-check-route``, ``eco-checks``, ``eco-equiv``
      - Route check in both modes, the project's own checks, and the
        equivalence proofs against the patched RTL
+   * - ``eco-picture``
+     - Picture of the ECO layout with the added cells in red
 
-The base layers hold no spare cells, so every ECO needs free sites and a
-new placement of its cells, and is never metal-only. The patch copies a
-cone gate by gate only where the solver cannot prove a net of the base
-equal to it, so the number of added cells stays near what the change
-itself needs. A register behind a clock gate changes by its gate's enable,
-and the patch rewires the gate in place, which it does only when every
-register behind that gate takes the same new enable. New cells take
-escaped names as the netlist reader gives them, because otherwise the
-netlist, the DEF and the extraction name their pins differently.
+The patch copies a cone gate by gate only where the solver cannot prove a
+net of the base equal to it, so the number of added cells stays near what
+the change itself needs. A register behind a clock gate changes by its
+gate's enable, and the patch rewires the gate in place, which it does only
+when every register behind that gate takes the same new enable. New cells
+take escaped names as the netlist reader gives them, because otherwise the
+netlist, the DEF and the extraction name their pins differently. The
+placement marks each new cell, and the repair keeps every unmarked cell as
+it is.

@@ -1,4 +1,4 @@
-# Flush ECO of scid on the final database of release 1.1
+# Functional ECO of scid on a final database
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
-puts "eco_flush: removed $fillers fill cells"
+puts "eco: removed $fillers fill cells"
 
 # Note the pins of every signal net and the place of every cell
 proc net_pins {} {
@@ -48,7 +48,7 @@ proc eco_find {kind name} {
       return $found
     }
   }
-  error "eco_flush: no $kind $name"
+  error "eco: no $kind $name"
 }
 
 # Apply the patch from the new netlist
@@ -58,16 +58,17 @@ set added {}
 proc eco_add_cell {name master} {
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
-    error "eco_flush: no master $master"
+    error "eco: no master $master"
   }
   set name [string map {[ \\[ ] \\]} $name]
-  odb::dbInst_create [ord::get_db_block] $lib_master $name
+  set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
+  odb::dbBoolProperty_create $inst eco_added 1
   lappend ::added $name
 }
 proc eco_connect {owner pin net} {
   set iterm [[eco_find Inst $owner] findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco_flush: $owner has no pin $pin"
+    error "eco: $owner has no pin $pin"
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -92,7 +93,7 @@ foreach net [$block getNets] {
     incr deleted
   }
 }
-puts "eco_flush: added [llength $added] cells, removed [llength $removed], deleted $deleted empty nets"
+puts "eco: added [llength $added] cells, removed [llength $removed], deleted $deleted empty nets"
 
 # Start each new cell at the middle of the cells that it connects
 # Cells whose neighbours are all new wait for a later pass.
@@ -126,7 +127,7 @@ while {[llength $waiting] > 0} {
     dict set started $name 1
   }
   if {[llength $still] == [llength $waiting]} {
-    error "eco_flush: [llength $still] new cells connect no placed cell, [lindex $still 0] first"
+    error "eco: [llength $still] new cells connect no placed cell, [lindex $still 0] first"
   }
   set waiting $still
 }
@@ -155,10 +156,10 @@ foreach inst [$block getInsts] {
   if {![dict exists $start_cells $name]} continue
   if {[lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
     incr moved
-    puts "eco_flush: start cell $name moved"
+    puts "eco: start cell $name moved"
   }
 }
-puts "eco_flush: $moved start cells moved"
+puts "eco: $moved start cells moved"
 
 # Route again only the nets whose pins changed
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -175,10 +176,10 @@ dict for {name terms} $after {
   lappend rerouted $name
   incr touched
 }
-puts "eco_flush: routing $touched nets again"
+puts "eco: routing $touched nets again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_flush_drc.rpt -verbose 1
-set report [open $report_dir/eco_flush_nets.txt w]
+detailed_route -output_drc $report_dir/eco_cones_drc.rpt -verbose 1
+set report [open $report_dir/eco_cones_nets.txt w]
 puts $report [join $rerouted \n]
 close $report
 puts "FIGURE eco_nets_rerouted $touched"

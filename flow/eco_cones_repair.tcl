@@ -1,4 +1,4 @@
-# Timing repair of the flush ECO of scid
+# Timing repair of a functional ECO of scid
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 # pushed aside by the placer, so only new cells are sized or buffered.
 set start_cells {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match eco_flush_* $name] || [string match {u_tracker.*_stale*} $name]} continue
+  if {[odb::dbBoolProperty_find $inst eco_added] ne "NULL"} continue
   lappend start_cells $inst
 }
 proc keep_start_cells {flag} {
@@ -23,7 +22,7 @@ proc keep_start_cells {flag} {
   }
 }
 keep_start_cells 1
-puts "eco_flush: [llength $start_cells] start cells kept as they are"
+puts "eco: [llength $start_cells] start cells kept as they are"
 
 # Free scan_en for hold
 # As after the trees, the shift paths keep their hold repair, and only the

@@ -1,4 +1,4 @@
-# Layout picture of the flush ECO of scid
+# Layout picture of scid with marked cells
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -47,12 +47,34 @@ gui::show {
   select -type Inst -name u_core_regs.* -highlight 0
   select -type Inst -name *.u_ram.u_ram -highlight 7
 
-  # Mark the cells that the ECO added
+  # Mark the cells of the listed patterns in red
   set marked [open $::env(PICTURE_MARKED)]
   foreach name [split [string trim [read $marked]] \n] {
     select -type Inst -name $name -highlight 4
   }
   close $marked
+
+  # Name a second group of cells where they stand
+  if {[info exists ::env(PICTURE_LABELLED)] && $::env(PICTURE_LABELLED) ne ""} {
+    set labelled [open $::env(PICTURE_LABELLED)]
+    set xs {}
+    set ys {}
+    foreach pattern [split [string trim [read $labelled]] \n] {
+      select -type Inst -name $pattern -highlight 5
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lappend xs [ord::dbu_to_microns [[$inst getBBox] xMin]]
+        lappend ys [ord::dbu_to_microns [[$inst getBBox] yMin]]
+      }
+    }
+    close $labelled
+    if {![llength $xs]} {
+      error "picture: no cell matches $::env(PICTURE_LABELLED)"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    add_label -position [list $x [expr {$y - 4}]] -anchor center -color white -size 10 $::env(PICTURE_LABEL)
+  }
 
   # Name the macros
   foreach master {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} title {{soft buffer} staging {path memory}} {
@@ -78,10 +100,10 @@ gui::show {
 
   # Add the colour key below the die
   set x 2
-  foreach {text colour} {
-    "Registers:" white "front end" #e8e830 "decoder" #30e8e8 "output unit" #c050f8 "control and CSR" #30e830
-    "SRAM macros" #7070ff "ECO cells" #ff3030 "other cells" #a0a0a4 "M9 straps" #585858
-  } {
+  foreach {text colour} [list \
+    "Registers:" white "front end" #e8e830 "decoder" #30e8e8 "output unit" #c050f8 "control and CSR" #30e830 \
+    "SRAM macros" #7070ff $::env(PICTURE_MARKED_KEY) #ff3030 "other cells" #a0a0a4 "M9 straps" #585858 \
+  ] {
     add_label -position [list $x -6] -anchor "left center" -color $colour -size 11 $text
     set x [expr {$x + 6 + 2.0 * [string length $text]}]
   }

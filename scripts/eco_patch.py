@@ -540,30 +540,30 @@ class Edits:
 
     def new_net(self):
         self.count += 1
-        name = "eco_flush_net_%d" % self.count
+        name = "eco_net_%d" % self.count
         self.nets.append(name)
         return name
 
     def add_gate(self, cell, inputs, output_pin, source):
         self.count += 1
-        name = "eco_flush_%d" % self.count
+        name = "eco_cell_%d" % self.count
         output = self.new_net()
         self.gates.append((name, cell))
         for pin, net in inputs.items():
             self.connections.append((name, pin, net))
-            if not net.startswith("eco_flush_net_"):
+            if not net.startswith("eco_net_"):
                 self.base_nets_used.add(net)
         self.connections.append((name, output_pin, output))
         return output
 
     def add_register(self, name):
-        output = "eco_flush_net_%s" % re.sub(r"\W", "_", name)
+        output = "eco_net_%s" % re.sub(r"\W", "_", name)
         self.nets.append(output)
         self.registers.append(name)
         self.connections.append((name, "QN", output))
 
     def register_output(self, name):
-        return "eco_flush_net_%s" % re.sub(r"\W", "_", name)
+        return "eco_net_%s" % re.sub(r"\W", "_", name)
 
     def place_register(self, name, data, clock, scan_enable):
         for pin, net in (("D", data), ("CLK", clock), ("SE", scan_enable)):
@@ -577,7 +577,7 @@ class Edits:
         self.connections.append((owner, pin, net))
 
     def reused_nets(self):
-        return self.base_nets_used | {net for _, _, net in self.connections if not net.startswith("eco_flush_net_")}
+        return self.base_nets_used | {net for _, _, net in self.connections if not net.startswith("eco_net_")}
 
     def write_tcl(self, path, dead):
         quote = lambda text: "{%s}" % text
