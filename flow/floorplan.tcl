@@ -146,30 +146,12 @@ tapcell -distance $tap_distance \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins by edge
-set pin_regions [dict create \
-  left   [list [expr {$core_bottom + $buffer_height + $macro_channel}] [expr {$core_top - $buffer_height - $macro_channel}]] \
-  right  [list [expr {$core_bottom + 0.1 * $core_height}] [expr {$core_top - 0.1 * $core_height}]] \
-  top    [list [expr {$core_left + 0.3 * $core_width}] [expr {$core_left + 0.7 * $core_width}]] \
-  bottom [list $boundary [expr {$core_right - 2 * $clock_corner_span}]]]
-foreach {edge layer patterns} $edge_pins {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  lassign [dict get $pin_regions $edge] from to
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $from $to]
-}
-
-# Put the clocks at the south-east corner
-set_io_pin_constraint -pin_names $clock_pins \
-  -region [format "bottom:%.3f-%.3f" [expr {$core_right - $clock_corner_span}] $core_right]
-set pin_layers {}
-foreach {edge layer patterns} $edge_pins {
-  dict set pin_layers $edge $layer
-}
-place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers top]
+# Place the pins where release 1.1 placed them
+# The pin placer follows the netlist, so a later netlist would move pins
+# that the chip's floorplan already uses: on the RTL of release 1.3 it moved
+# 337 of the 342. flow/pins.tcl keeps the places of release 1.1, where the
+# placer had put each interface on its edge (edge_pins) and the clocks at
+# the south-east corner.
+source [file join [file dirname [info script]] pins.tcl]
 
 save_stage floorplan
