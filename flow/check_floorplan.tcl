@@ -250,6 +250,8 @@ foreach layer_name $reserved_layers {
 }
 
 # Check the scan flip-flops
+# The scan_en buffers of placement repair may include clock inverters
+# (CKINVDC), which invert like any other.
 set scan_enable {}
 set port [$block findBTerm scan_en]
 if {$port ne "NULL" && [$port getNet] ne "NULL"} {
@@ -262,10 +264,10 @@ if {$port ne "NULL" && [$port getNet] ne "NULL"} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master_name kind]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} $master_name kind]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend frontier [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+          lappend frontier [list [$output getNet] [expr {$inverted ^ ($kind in {INV CKINV})}]]
         }
       }
     }
