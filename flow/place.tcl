@@ -8,13 +8,15 @@ apply_padding
 # Spread the cells
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Add the spare-cell islands
-source [file join [file dirname [info script]] spares.tcl]
-
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Add the spare-cell islands
+# They come after the port buffers, which stand at the die edge and must
+# be within reach of an island too.
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 
 # Repair setup on ideal clocks

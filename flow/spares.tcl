@@ -1,8 +1,9 @@
 # Spare-cell islands of scid
 
-# The placement sources this after global placement, when the logic has its
-# place. Islands are set where they reach every cell of the function, and
-# the detailed placement that follows legalizes them with the logic.
+# The placement sources this after global placement and the first repair,
+# when the logic and the port buffers have their place. Islands are set
+# where they reach every cell of the function, and the detailed placement
+# that follows legalizes them with the logic.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
