@@ -111,6 +111,12 @@ set tree_macro_buffer BUFx4f_ASAP7_75t_SL
 set tree_delay_buffer BUFx4f_ASAP7_75t_SL
 set tree_balance_tolerance 10
 set tree_balance_buffers 12
+# Leaf nets whose first register arrives more than tree_lift_window before
+# the latest get a delay buffer of about tree_lift_delay ahead of their
+# driver, in up to tree_lift_rounds rounds.
+set tree_lift_window 30
+set tree_lift_delay 12
+set tree_lift_rounds 2
 
 # Trunk cells
 # Pins of one trunk net stand at least tree_pin_spacing apart, and every

@@ -146,6 +146,63 @@ detailed_placement
 puts [format "tree: %d buffers ahead of %s, mean insertion delay %.1f ps against %.1f ps" \
   $added $early [dict get $means $early] [dict get $means $late]]
 
+# Delay the earliest leaf nets of core_clk
+# The tree builder balances a clock gate's input pin against the register
+# pins beside it, as if the gate and its own subtree took no time, so
+# registers without a gate arrive about 20 ps before gated ones and the
+# spread after routing reached 60 ps. A buffer goes ahead of the driver of
+# each leaf net whose first register lies more than tree_lift_window below
+# the latest one, unless its last register would then pass the latest. It
+# stands halfway along the trunk to that driver, because beside the driver
+# the net between them is too short to reach M6: so placed, the router left
+# one trunk net in 657 below M6 after six rounds. A second round takes the
+# leaves that are still early.
+proc leaf_arrivals {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict lappend leaves [[$inst findITerm CLK] getNet] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+set lifted 0
+for {set round 0} {$round < $tree_lift_rounds} {incr round} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  set drivers {}
+  dict for {net arrivals} $leaves {
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {$first >= $latest - $tree_lift_window || $last + $tree_lift_delay > $latest} continue
+    lappend drivers [[$net getFirstOutput] getInst]
+  }
+  foreach driver $drivers {
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set upstream [[[$driver findITerm $pin] getNet] getFirstOutput]
+    lassign [cell_centre $driver] x y
+    if {$upstream ne "NULL"} {
+      lassign [cell_centre [$upstream getInst]] up_x up_y
+      set x [expr {($x + $up_x) / 2}]
+      set y [expr {($y + $up_y) / 2}]
+    }
+    set name [string map {\\ {} . _ [ _ ] _ $ _} [$driver getName]]
+    insert_buffer -buffer_cell $tree_delay_buffer -load_pins [get_pins "[$driver getName]/$pin"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_lift_${round}_$name -net_name clock_lift_${round}_$name
+    incr lifted
+  }
+  puts [format "tree: round %d, %d early leaf nets delayed, latest register at %.1f ps" $round [llength $drivers] $latest]
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [concat {*}[dict values [leaf_arrivals]]]
+puts [format "tree: %d lift buffers, core_clk registers at %.1f to %.1f ps" $lifted \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # Reorder each chain by clock leaf
 # Neighbours in a chain on different leaf nets see the skew between them,
 # which costs hold buffers at the fast corner. Each chain keeps its
