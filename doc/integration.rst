@@ -376,6 +376,82 @@ apply the chip's derates to their arcs as to any cell's.
        budgets resolved against its clock trees
      - The SS parasitics
 
+Release 1.3 views
+-----------------
+
+Release 1.3 is a new base layout. The flush of release 1.2 is now part of
+the RTL, so its function and registers are those of release 1.2, and the
+layout was built again from that RTL with release 1.1's floorplan,
+outline, pins, power grid, clock structure and margins. Pins, pin order,
+outline and the reserved tracks are unchanged, so the chip's floorplan
+and its routing over the block stay as they are. Every cell placement and
+wire is new, so you must take all the views of release 1.3 together.
+
+Two things are new. The register ``METAL_REV`` at 0x044 gives the metal
+revision of the layout (`Metal revision`_). The base layers carry 39
+islands of spare cells, 1,014 spares in all, for a later change on the metal
+layers alone (the physical design guide, section Spare cells and
+metal-only changes). Spare gates have their inputs tied low and their
+outputs open. The 78 spare flip-flops are scan flops in the chains, so the
+chains are longer than in release 1.2 (`Figures of the final layout`_),
+and the scan-shift patterns of the chip's test program must be generated
+from the release 1.3 netlist. Your timer reports 936 drivers without
+parasitics when it reads the SPEF: they are the open outputs of the 936
+spare gates, which have no net, and so no wire, until a change uses them.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Software reads ``METAL_REV`` with a whole-word AXI4-Lite read of address
+0x044. The response is OKAY, also while the core is in reset, bits 7:0
+give the revision and the other bits read 0. Release 1.3 reads 0. ``ID``
+keeps its value in every revision, so software that tells layouts apart
+reads both.
+
+Each bit is driven by its own tie cell in the CSR, and a tie cell of the
+other polarity stands beside it with its output open. A change on M1 and
+above sets bit i by moving the bit's wire from pin ``L`` of the low cell
+to pin ``H`` of the high cell beside it. No cell is added, removed or
+moved. The cells are named ``u_csr.u_metal_revision.g_bit[i].u_low``
+(``TIELOx1``) and ``u_csr.u_metal_revision.g_bit[i].u_high``
+(``TIEHIx1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - ``u_low`` at (um)
+     - ``u_high`` at (um)
+   * - 0
+     - 97.362, 157.410
+     - 97.524, 157.410
+   * - 1
+     - 96.012, 157.410
+     - 96.390, 157.140
+   * - 2
+     - 96.228, 157.140
+     - 96.228, 156.870
+   * - 3
+     - 97.038, 157.410
+     - 97.200, 157.410
+   * - 4
+     - 94.068, 160.920
+     - 94.554, 160.650
+   * - 5
+     - 94.554, 161.190
+     - 94.716, 161.190
+   * - 6
+     - 94.230, 160.110
+     - 94.770, 160.380
+   * - 7
+     - 95.202, 159.300
+     - 95.364, 159.300
+
+The places are the cells' origins in the final DEF of release 1.3. The
+RTL gives the value as a parameter in ``rtl/scid_csr.sv``, which a metal
+change must update as well, because the equivalence proofs compare the
+netlist with it.
+
 Release 1.2 views
 -----------------
 
@@ -413,9 +489,8 @@ frees every tracker entry with combining left enabled, and reading
 Open items
 ----------
 
-The whole sign-off of the final layout passed 28 checks in its release
-run,
-among them timing in both modes at SS, TT and FF, DRC, LVS, the power grid
+The whole sign-off of the final layout of release 1.3 passed 28 checks in
+its recorded run, among them timing in both modes at SS, TT and FF, DRC, LVS, the power grid
 and the static IR drop, and left one check open. The mutant score over all
 modules (25 of 30 caught, 26 needed) is the only item in
 ``signoff/pending``, and Mutant survivors on the RTL (``runs/mutants.rst``)
@@ -433,13 +508,13 @@ an estimate.
 Figures of the final layout
 ---------------------------
 
-The final layout was built from a clean checkout of commit 71856b4 (RTL
-of d4519dd, ``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``,
-which also ran the project's own checks and the whole sign-off on it.
-Recorded whole sign-off from a clean checkout (``runs/signoff_record.rst``,
-section Hold-buffer recovery) is the run record of every figure below that
-names no other. The pin positions are
-read from the final DEF of that run, and give the centre of each pin.
+The final layout of release 1.3 was built from a clean checkout of commit
+78826a7 (``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``, which
+also ran the project's own checks and the whole sign-off on it. The
+recorded whole sign-off (``runs/signoff_record.rst``, section Release 1.3)
+is the run record of every figure below that names no other. The pins
+are release 1.1's, placed from ``flow/pins.tcl``, and the positions give
+the centre of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -451,88 +526,90 @@ read from the final DEF of that run, and give the centre of each pin.
      - Commit
    * - Die
      - 238.896 um x 170.640 um (aspect 1.400), core 234.576 um x
-       166.320 um, 56.15% starting utilization
+       166.320 um, 55.96% starting utilization
      - Recorded whole sign-off, own checks
-     - 71856b4
+     - 78826a7
    * - Cells
-     - 70,886 synthesized, 80,866 after layout without fill and tap cells,
-       13 macros
-     - As above
-     - 71856b4
+     - 69,858 synthesized, 79,644 after layout without fill and tap cells
+       (78,474 of the function, 1,014 spare cells and 156 spare ties), 13
+       macros
+     - As above, and ``runs/release_1_3.rst``
+     - 78826a7
    * - Pins, west edge
      - y = 49.164 to 105.420 um (``llr_*`` at 51.756 to 61.644 um)
-     - Final DEF
+     - Final DEF of release 1.1, kept
      - 71856b4
    * - Pins, east edge
      - y = 99.948 to 141.612 um
-     - Final DEF
+     - As above
      - 71856b4
    * - Pins, north edge
      - x = 72.588 to 166.284 um
-     - Final DEF
+     - As above
      - 71856b4
    * - Pins, south edge
      - x = 96.012 to 224.652 um, ``axi_clk`` at 230.796 um and ``core_clk``
        at 230.892 um
-     - Final DEF
+     - As above
      - 71856b4
    * - ``core_clk`` insertion delay and skew, SS
-     - 268.1 to 308.0 ps over 17,514 pins, mean 286.6 ps, skew 40.0 ps
+     - 267.9 to 310.0 ps over 17,595 pins, mean 286.4 ps, skew 42.0 ps
      - Recorded whole sign-off, own checks, with the range from the log of
        the clock check
-     - 71856b4
+     - 78826a7
    * - ``axi_clk`` insertion delay and skew, SS
-     - 287.0 to 288.7 ps over 129 pins, mean 287.9 ps, skew 1.7 ps
+     - 279.5 to 282.1 ps over 129 pins, mean 280.7 ps, skew 2.6 ps
      - As above
-     - 71856b4
+     - 78826a7
    * - Offset of the mean insertion delays
-     - 1.3 ps
+     - 5.7 ps
      - As above
-     - 71856b4
+     - 78826a7
    * - Worst slack, sign-off
-     - Setup +99.7 ps (``func``, SS), hold +6.9 ps (FF), both modes at
+     - Setup +93.6 ps (``func``, SS), hold +4.7 ps (FF), both modes at
        SS, TT and FF
      - Recorded whole sign-off
-     - 71856b4
+     - 78826a7
    * - Worst slack, flow's final report and route check
-     - Setup +93.4 ps (``func``, SS), hold +7.3 ps (both modes, FF), on
+     - Setup +86.5 ps (``func``, SS), hold +7.0 ps (both modes, FF), on
        the flow's own extraction, with 0 router violations
      - Recorded whole sign-off, flow and route check
-     - 71856b4
+     - 78826a7
    * - Scan chains
-     - Chains 0 to 10 of 1,167 flip-flops (inverting), 11 to 14 of 1,166,
-       chain 15 of 129 (inverting), 17,630 in all, none failing the shift
+     - Chains 0 and 1 of 1,173 flip-flops (inverting), 2 to 14 of 1,172,
+       chain 15 of 129 (inverting), 17,711 in all with the 78 spare
+       flip-flops, none failing the shift
      - Recorded whole sign-off, own checks
-     - 71856b4
+     - 78826a7
    * - DFM figures
      - 0.000 um on reserved tracks, 0 padding violations, 0.000 um of
        clock trunk wire off M6 and M7
      - Recorded whole sign-off, own checks, and the DFM note
-     - 71856b4
+     - 78826a7
    * - Power, TT
-     - 129.3 mW on the sustained workload (estimate), 110.5 mW of it in the
+     - 129.2 mW on the sustained workload (estimate), 110.6 mW of it in the
        13 macros, which is the specification's 70 mW plus 40.5 mW that the
        macros' typical Liberty views state, and 1.89 mW of leakage
      - Recorded whole sign-off
-     - 71856b4
+     - 78826a7
    * - Static IR drop
-     - 1.42% (9.92 mV) on ``VDD`` at staging memory 1 and 1.45% (10.1 mV)
-       on ``VSS`` at staging memory 0 (estimate)
+     - 1.43% (9.98 mV) on ``VDD`` and 1.46% (10.2 mV) on ``VSS``, both at
+       staging memory 0 (estimate)
      - Recorded whole sign-off
-     - 71856b4
+     - 78826a7
    * - Left for the chip's grid at a limit of 3%
-     - 1.58% (11.1 mV) on ``VDD`` and 1.55% (10.9 mV) on ``VSS``, at
+     - 1.57% (11.0 mV) on ``VDD`` and 1.54% (10.8 mV) on ``VSS``, at
        0.7 V
      - Derived from the row above
-     - 71856b4
+     - 78826a7
    * - Hand-off views
      - Every view listed under `Hand-off views`_, read back in fresh
        sessions, with the timing models within 0.5 ps of the block at
        every sampled port and corner
-     - Hand-off views read back (``runs/views.rst``)
-     - 71856b4
+     - ``runs/release_1_3.rst``, section Views
+     - 78826a7
    * - Reserved tracks over the abstract
      - 667 of 667 M6 and 934 of 934 M7 reserved tracks free and no other,
        three chip nets routed across with 0 violations
-     - LEF abstract across the reserved tracks (``runs/abstract.rst``)
-     - 71856b4
+     - ``runs/release_1_3.rst``, section Views
+     - 78826a7

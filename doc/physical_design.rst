@@ -375,6 +375,11 @@ in ``flow/config.tcl``.
    * - ``tree_balance_tolerance``
      - 10 ps
      - Largest difference of the two clocks' mean insertion delays
+   * - ``tree_lift_window``, ``tree_lift_delay``, ``tree_lift_rounds``
+     - 30 ps, 12 ps, 2
+     - A leaf net whose first register comes more than 30 ps before the
+       latest gets a delay buffer ahead of its driver, unless its last
+       register would then pass the latest
 
 Each macro clock pin gets a buffer of its own in its pin channel before
 the tree is built, which makes it a leaf of the register tree, so that no
@@ -383,6 +388,18 @@ After the tree, buffers at the root of the earlier clock bring the mean
 insertion delays of ``core_clk`` and ``axi_clk`` within 10 ps, because
 their crossings are single-cycle paths. Trunk and leaf nets keep their
 routing layers in the database for the router and later repairs.
+
+The tree builder balances the input pin of a clock gate against the
+register pins beside it, as if the gate and the subtree below it took no
+time. On the layout of release 1.3 the registers without a gate therefore
+arrived 20 ps before the gated ones on average (280.4 ps against 300 to
+304 ps at SS after routing), and ``core_clk`` skew reached 59.9 ps. The
+tree stage now delays each leaf net whose first register lies more than
+30 ps below the latest, with a ``BUFx4f`` halfway along the trunk to the
+leaf's driver, in two rounds. A buffer right beside the driver leaves a
+trunk net too short to reach M6, and one such net stayed below M6 after
+six rounds of rerouting. The run record of release 1.3 gives the three
+ways that were tried and their skew.
 
 The tree stage then moves trunk cells so that their via stacks can rise
 straight to M6 and M7. The pins of one trunk net must stand at least

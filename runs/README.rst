@@ -278,3 +278,13 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,160 um2 of cells
+   * - ``release_1_3.rst``, base re-spin of release 1.3, whole run
+     - 78826a7
+     - Final layout with spare islands, sign-off 28 checks passed,
+       mutants open (25 of 30)
+     - +93.6 ps
+     - 0 ps
+     - +4.7 ps
+     - 0
+     - 0
+     - 13,137 um2 of cells

@@ -452,3 +452,85 @@ caught all 12 bugs in 146 s, as in the recorded run:
 
 A whole run therefore needs well over 5 GB free beside its own build
 folder, because the fault copies go to the system's temporary folder.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base layout from RTL that carries the flush, with
+``METAL_REV`` and spare-cell islands (``runs/release_1_3.rst``). ``make
+signoff`` now builds only that layout and runs the route check, the own
+checks and the command with ``signoff/scid.toml``, after a check of free
+space.
+
+Three whole runs were stopped before they ended, each for a fault of the
+layout found in its own checks or on the same layout in the project's
+folder: the pins had moved from release 1.1's places (run of 2268bdb),
+50 port buffers lay beyond 40 um of an island (run of 6d19f06), and
+``core_clk`` skew was 59.9 ps (run of 8778da7). None wrote a record.
+
+``make signoff-record`` from a clean clone of 78826a7, beside the project's
+folder, took 1,751 s (29 minutes) and ended SIGNOFF OPEN with 28 checks
+passed and only the mutant score open. ``faults`` caught all 18 deliberate
+bugs, the 17 of the flush and the metal revision's. The record was renewed
+with 7 of its 14 figures moved:
+
+::
+
+   PASS  faults       18 of 18 items passed, 250 s
+   OPEN  mutants      1 of 2 items passed, 956 s
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+     - Cause
+   * - Setup slack
+     - +99.7 ps
+     - +93.6 ps
+     - A new placement, the flush decode among its paths
+   * - Hold slack
+     - +6.939 ps
+     - +4.730 ps
+     - A new placement and tree
+   * - Cell area
+     - 13,156.9 um2
+     - 13,137.0 um2
+     - Fewer hold buffers (3,193 against 3,630), with the spares added
+   * - Wire length
+     - 802,818 um
+     - 808,504 um
+     - The spare flip-flops in the chains, and the lift buffers' trunks
+   * - Power
+     - 129.267 mW
+     - 129.201 mW
+     - 
+   * - Synthesized cells
+     - 70,873
+     - 69,858
+     - Synthesis of the new RTL restructured the logic
+   * - Timed endpoints
+     - 75,756
+     - 75,928
+     - The flush registers and the spare flip-flops
+
+The mutant check drew the same 30 mutants over all modules and 20 in
+control logic as the CI run of the same RTL, and left the same survivors
+as releases 1.1 and 1.2 (0, 8, 18, 26 and 29 over all modules, 25 of 30
+caught; 15 of 20 in control logic). Mutant 10 was set aside by the
+command's rule and redrawn.
+
+The free-space check was seen to stop a whole run at once before the
+build folder was cleaned (``make signoff SIGNOFF_FREE_GB=100000`` in the
+project's folder, exit 2):
+
+::
+
+   signoff: 89.5 GB free in build, a whole run needs 100000 GB
+   signoff: 89.5 GB free in /tmp, a whole run needs 100000 GB
+
+The recorded run left 13 GB in its build folder, and the machine's free
+space fell from 87 GB to 74 GB over it, so 20 GB leaves room for the
+fault copies (about 400 MB for 18) and the tools' temporary files.
