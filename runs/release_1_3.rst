@@ -414,6 +414,23 @@ three chip nets across it with 0 violations and 0 wiring faults.
 ``make picture-routed`` drew ``runs/scid-routed.png`` from the same final
 layout, with the spares in red and the metal revision's cells named.
 
+``make signoff`` from a clean clone of the tag ``v1.3`` (b849dc8) rebuilt
+the layout with the recorded figures (``record`` 16 of 16) and ended
+SIGNOFF OPEN with 29 checks passed, ``faults`` 18 of 18 among them, in
+1,862 s.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of the tag ``v1.3`` (b849dc8), run with
+``env -i`` and an empty ``HOME``, passed in 863 s. ``faults`` took 330 s
+of the test side, which ran 861 s (model 17 s, units 57 s, RTL sign-off
+checks and the bench on the own gate models 382 s, bad-input runs 75 s);
+the layout side took 561 s (placement and its checks 55 s, early sign-off
+198 s, routing to the route check 144 s, equivalence 43 s, its wrong-gate
+cases 121 s). The equivalence proof of the final netlist against the RTL
+ended EQUIVALENT, and both wrong gates were found by a trace.
+
 Not checked or still open
 -------------------------
 

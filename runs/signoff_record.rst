@@ -534,3 +534,18 @@ project's folder, exit 2):
 The recorded run left 13 GB in its build folder, and the machine's free
 space fell from 87 GB to 74 GB over it, so 20 GB leaves room for the
 fault copies (about 400 MB for 18) and the tools' temporary files.
+
+Whole run from the tag of release 1.3
+-------------------------------------
+
+``make signoff`` ran from a clean clone of the tag ``v1.3`` (b849dc8),
+beside the project's folder, and took 1,862 s (31 minutes). Its free-space
+check found 86.5 GB in the build and temporary folders. It rebuilt the
+layout with the figures of the record, the own checks and the route check
+passed, and the command ended SIGNOFF OPEN with 29 checks passed:
+
+::
+
+   PASS  faults       18 of 18 items passed, 213 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
