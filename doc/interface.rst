@@ -178,7 +178,9 @@ Result status
      - Description
    * - 0
      - ``pass``
-     - The chosen path's CRC-24C is zero
+     - The chosen path's CRC-24C is zero and, from release 1.4, the job has
+       no length error unless ``CTRL`` bit 2 is set (release 1.3: the CRC
+       alone). Decided when the result is formed, and kept while it waits
    * - 3:1
      - ``count``
      - Transmissions combined in this decode, 1 when decoded alone, 0 for an
@@ -244,7 +246,11 @@ while the core is in reset.
      - Bit 0: combining enabled. When clear, every job is decoded alone and
        the tracker is left unchanged. Bit 1 (``FLUSH``, from release 1.2):
        write 1 to free every entry, as the specification's section Flush
-       defines; reads 0
+       defines; reads 0. Bit 2 (``LENERR_PASS``, from release 1.4, reset
+       0): when set, ``pass`` follows the CRC alone and ignores a length
+       error, as the specification's section Length-error pass defines; a
+       flush write of 3 or 2 clears it, so write 7 or 6 to keep it.
+       Release 1.3 ignores bit 2 and reads it as 0
    * - 0x008
      - ``RV_SEQ``
      - RW
@@ -307,8 +313,9 @@ while the core is in reset.
      - AXI
      - 0
      - Bits 7:0: metal revision of the layout (from release 1.3), 0 in
-       release 1.3. A later change on the metal layers alone can set any
-       bit, so software reads it to tell such layouts apart
+       release 1.3 and 1 from release 1.4. A later change on the metal
+       layers alone can set any bit, so software reads it to tell such
+       layouts apart
    * - 0x800 to 0xBFC
      - ``SB_WINDOW``
      - RO

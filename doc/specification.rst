@@ -196,10 +196,11 @@ commit, so a job with a length error counts in neither.
 
 A job decoded alone, for any reason, has index 0 and the RV at index 0, a
 combine count of 1, and no entry in its status. A length error makes the
-job decoded alone, whatever the tracker had decided. The result of an
-illegal descriptor has only the descriptor-error bit in its status, and
-counts in ``DECODED`` and, because its pass bit is clear, in
-``CRC_FAIL``.
+job decoded alone, whatever the tracker had decided, and from release 1.4
+clears its pass bit unless ``CTRL`` bit 2 is set (section Length-error pass
+(from release 1.4)). The result of an illegal descriptor has only the
+descriptor-error bit in its status, and counts in ``DECODED`` and, because
+its pass bit is clear, in ``CRC_FAIL``.
 
 Flush (from release 1.2)
 ------------------------
@@ -295,6 +296,75 @@ open, so that such a change only moves the bit's wire from one to the
 other. The register is in the AXI domain and answers while the core is in
 reset, as ``ID`` does. ``ID`` keeps its value in every revision.
 
+Release 1.4 reads 1: its bit 0 is driven by the high tie cell beside the
+low one, and bits 7:1 stay 0 (section Length-error pass (from release
+1.4)).
+
+Length-error pass (from release 1.4)
+------------------------------------
+
+The L1 controller takes a result's payload when ``pass`` is set, and reads
+the other status bits only for statistics. A codeword with a length error
+(it ended early and the missing LLRs counted as 0, or late and the extra
+beats were dropped) can still decode with a zero CRC, and in release 1.3 its
+payload then reached the MAC although the demapper and the descriptor
+disagree on the codeword. Release 1.4 is made on the metal layers of
+release 1.3 alone, with its spare cells, and changes the pass bit:
+
+1. ``pass`` (result status bit 0) is set when the chosen path's CRC-24C is
+   zero and the job has no length error. While ``CTRL`` bit 2
+   (``LENERR_PASS``) is set, ``pass`` follows the CRC alone, as in release
+   1.3.
+2. ``pass`` is decided once, at the core_clk edge at which the output unit
+   forms the result: the edge that ends the path scan and loads the result's
+   status. Bit 2 counts as it stands at that edge. A result already formed
+   keeps its pass while it waits in the output unit's held slot or on the
+   port, because a valid result's data may not change before its transfer.
+   A write of bit 2 therefore changes the pass of the jobs whose scan ends
+   after the write has taken effect, and of no result formed before.
+3. A result with ``pass`` clear counts in ``CRC_FAIL``, as before. Its
+   payload, its other status bits (the length-error bit among them) and
+   every other counter are unchanged, and so are the results of illegal
+   descriptors, whose pass is clear as before.
+4. Bit 2 is a core register bit: RW, reset to 0 by ``core_rst_n`` only, and
+   written by a ``CTRL`` write with byte 0 strobed, at the same edge as bits
+   0 and 1. An AXI reset alone leaves it as it was. A write without byte 0
+   strobed leaves bits 2 to 0 as they were.
+5. Every ``CTRL`` write with byte 0 strobed writes bit 2. The flush write of
+   section Flush (from release 1.2), 3 or 2, therefore clears it: software
+   that keeps bit 2 set writes 7 to flush with combining enabled and 6 with
+   it disabled. Software of release 1.3, which writes 1 or 3, leaves bit 2
+   clear and gets the new rule.
+6. ``METAL_REV`` reads 1. ``ID`` is unchanged.
+
+Release 1.3 takes ``pass`` from the CRC alone, ignores a write of bit 2, and
+reads it as 0; ``METAL_REV`` reads 0 there. Software tells the two apart by
+``METAL_REV``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.3
+     - Release 1.4, bit 2 clear
+     - Release 1.4, bit 2 set
+   * - No length error, CRC zero
+     - pass set
+     - pass set
+     - pass set
+   * - Length error (early or late), CRC zero
+     - pass set
+     - pass clear, counts in ``CRC_FAIL``
+     - pass set
+   * - CRC not zero
+     - pass clear
+     - pass clear
+     - pass clear
+   * - Illegal descriptor
+     - pass clear
+     - pass clear
+     - pass clear
+
 Combining
 ---------
 
@@ -361,9 +431,12 @@ Selection
 After the last leaf, the CRC-24C remainder of every active path's K
 information bits is computed. The chosen path is the one with the lowest
 metric among those whose remainder is zero, with ties to the lowest path
-number, and the pass flag is set. When no path passes, the path with the
-lowest metric is chosen, ties to the lowest number, and the pass flag is
-clear. The payload is the chosen path's first A information bits.
+number, and the CRC check passes. When no path passes, the path with the
+lowest metric is chosen, ties to the lowest number, and the CRC check
+fails. The payload is the chosen path's first A information bits. The pass
+flag of the result is the CRC check in release 1.3; from release 1.4 a
+length error clears it too, unless ``CTRL`` bit 2 is set (section
+Length-error pass (from release 1.4)).
 
 Schedule
 ~~~~~~~~
