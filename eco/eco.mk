@@ -1,13 +1,15 @@
-# Functional ECO on the final database of the base layout
+# Change on the final database of the base layout
 #
 # The frozen design (rtl/, tb/, tests/, model/, flow/) stays as it is. The
 # patches in eco/ are applied to a copy under $(ECO_BUILD)/src, which is
-# synthesized with the same script; the ECO stage then copies the changed
-# cones into the base flow's final database. The ECO's sign-off
-# configuration is ECO_CONFIG.
+# synthesized with the same script. A metal-only change (ECO_KIND metal)
+# then builds the changed logic from the base's spare cells on M1 to M4;
+# a functional ECO (ECO_KIND cones) copies the changed cones into the base
+# with new cells. The change's sign-off configuration is ECO_CONFIG.
 
 ECO_BUILD ?= build/eco
-ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+ECO_CONFIG ?= signoff/$(TOP)_metal.toml
+ECO_KIND ?= metal
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests/gen_cases.py tests/cases design.json
@@ -40,8 +42,76 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.stamp
 	$(SYNTHESIZE) 2>&1 | tee $(ECO_BUILD)/logs/synth.log | { grep -E --line-buffered '^[a-z]+: ' || true; }
 eco-synth: $(ECO_NETLIST)
 
-# Patch of the final netlist: changed registers, cones copied, dead gates
+# Release 1.3's base layers, the start of a metal-only change
+# The fingerprint is committed; make base-fingerprint writes it again from
+# FINGERPRINT_DEF, which must be the final DEF of the release's own build.
 ECO_BASE := $(BUILD)/final/$(TOP)
+ECO_FINGERPRINT ?= eco/base_layers_1_3.txt
+.PHONY: base-fingerprint eco-base
+base-fingerprint:
+	@test -n "$(FINGERPRINT_DEF)" || { echo "eco: give FINGERPRINT_DEF, the final DEF of the release's build"; exit 2; }
+	@python3 scripts/base_fingerprint.py --def $(FINGERPRINT_DEF) --write $(ECO_FINGERPRINT)
+
+ifeq ($(ECO_KIND),metal)
+
+# The rebuilt start must have the release's base layers
+$(ECO_BUILD)/base.stamp: $(ECO_BASE).gds FORCE
+	$(call refresh_stamp,$(ECO_BASE).def $(ECO_FINGERPRINT) scripts/base_fingerprint.py,)
+
+$(ECO_BUILD)/base.checked: $(ECO_BUILD)/base.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@python3 scripts/base_fingerprint.py --def $(ECO_BASE).def --check $(ECO_FINGERPRINT) 2>&1 | tee $(ECO_BUILD)/logs/base.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@touch $@
+eco-base: $(ECO_BUILD)/base.checked
+
+# The changed logic, mapped onto spare cells
+.PHONY: eco-map eco-route eco-final
+$(ECO_BUILD)/map.stamp: $(ECO_NETLIST) $(ECO_BUILD)/base.checked FORCE
+	$(call refresh_stamp,$(ECO_NETLIST) $(ECO_BASE).v $(ECO_BASE).def scripts/spare_map.py scripts/eco_patch.py scripts/eco_netlist.py,$(SLOW_LIBS) $(MACRO_LIBS))
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/map.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@python3 scripts/spare_map.py --base $(ECO_BASE).v --new $(ECO_NETLIST) --def $(ECO_BASE).def --libs $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --edits $@.new --report $(ECO_BUILD)/spares.tsv 2>&1 | tee $(ECO_BUILD)/logs/map.log; test $${PIPESTATUS[0]} -eq 0
+	@mv $@.new $@
+eco-map: $(ECO_BUILD)/edits.tcl
+
+# The edits applied and their nets routed on M1 to M4, every other wire held
+METAL_ROUTE_LAYOUT = FLOW_BUILD=$(ECO_BUILD) METAL_BASE_DEF=$(ECO_BASE).def METAL_BASE_DB=$(ECO_BASE).odb METAL_EDITS=$(ECO_BUILD)/edits.tcl $(LAYOUT)
+$(ECO_BUILD)/routed.stamp: $(ECO_BUILD)/edits.tcl FORCE
+	$(call refresh_stamp,$< $(ECO_BASE).def flow/metal_route.tcl scripts/metal_splice.py $(FLOW_LIBRARY),$(TOOL_VERSIONS))
+
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/routed.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco: route started"
+	@start=$$(date +%s); \
+	$(METAL_ROUTE_LAYOUT) flow/metal_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/route.log | { grep -E --line-buffered '^([a-z_]+: |FIGURE |FAIL: |PASS: )' || true; } ; \
+	status=$${PIPESTATUS[0]}; echo "route $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.txt; \
+	test $$status -eq 0 && test -f $@
+eco-route: $(ECO_BUILD)/routed.odb
+
+# Final database, netlist and GDS of the change, fill as in the base
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/routed.odb FORCE
+	$(call refresh_stamp,$< flow/metal_final.tcl flow/gds.py $(FLOW_LIBRARY),$(TOOL_VERSIONS) $(CELL_GDS))
+
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final.stamp
+	$(call run_eco_stage,metal_final,final)
+	@klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final/$(TOP).def -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(CELL_GDS)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_out=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log | { grep -E '^gds: ' || true; }
+eco-final: $(ECO_BUILD)/final/$(TOP).gds
+
+# Frozen check of the change against the base
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/final/$(TOP).gds
+	signoff run $(ECO_CONFIG) --only frozen --out build/signoff-eco-frozen
+
+ECO_ROUTE_DEF := $(ECO_BUILD)/final/$(TOP).def
+ECO_STAGE_DEFS := eco_final $(ECO_BUILD)/final/$(TOP).def
+
+else
+
+# Patch of the final netlist: changed registers, cones copied, dead gates
 ECO_LAYOUT = FLOW_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_BUILD)/edits.tcl $(LAYOUT)
 define run_eco_stage
 	@mkdir -p $(ECO_BUILD)/logs
@@ -88,6 +158,11 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final.stamp
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_out=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log | { grep -E '^gds: ' || true; }
 eco-final: $(ECO_BUILD)/final/$(TOP).gds
 
+ECO_ROUTE_DEF := $(ECO_BUILD)/eco.def
+ECO_STAGE_DEFS := eco_route $(ECO_BUILD)/routed.def eco_repair $(ECO_BUILD)/eco.def eco_final $(ECO_BUILD)/final/$(TOP).def
+
+endif
+
 # Hand-off views of the ECO layout, each corner in a session of its own
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_VIEWS := $(ECO_BUILD)/views
@@ -125,10 +200,10 @@ eco-abstract-route: $(ECO_VIEWS)/$(TOP).lef
 	  | tee $(ECO_BUILD)/logs/abstract_route.log | grep -E '^(FIGURE |PASS: |FAIL: |abstract_route: )'
 
 # Route check of the ECO in both modes
-eco-check-route: $(ECO_BUILD)/eco.odb
+eco-check-route: $(ECO_BUILD)/final/$(TOP).gds
 	@status=0; \
 	for mode in func shift; do \
-	  CHECK_ROUTE_DEF=$(ECO_BUILD)/eco.def CHECK_ROUTE_MODE=$$mode CHECK_ROUTE_SDC=constraints/$$mode.sdc \
+	  CHECK_ROUTE_DEF=$(ECO_ROUTE_DEF) CHECK_ROUTE_MODE=$$mode CHECK_ROUTE_SDC=constraints/$$mode.sdc \
 	    $(ECO_VIEW_LAYOUT) flow/check_route.tcl > $(ECO_BUILD)/logs/check_route_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|check_route): ' $(ECO_BUILD)/logs/check_route_$$mode.log || status=1; \
 	  grep -q '^check_route: 0 failed' $(ECO_BUILD)/logs/check_route_$$mode.log || status=1; \
@@ -160,17 +235,29 @@ eco-checks: $(ECO_FINAL)/$(TOP).gds $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TO
 	python3 scripts/xprop_reset.py --netlist $(ECO_FINAL)/$(TOP).v --work $(ECO_BUILD)/checks/xprop_reset || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO_FINAL)/$(TOP).v --work $(ECO_BUILD)/checks/scan_shift || status=1; \
 	$(MAKE) --no-print-directory hold-buffers HOLD_WORK=$(ECO_BUILD)/checks/hold_buffers HOLD_DEF=$(ECO_FINAL)/$(TOP).def HOLD_SPEF=$(ECO_VIEWS)/$(TOP)_FF.spef \
-	  HOLD_STAGE_DEFS="cts $(BUILD)/cts.def routed $(BUILD)/routed.def eco $(BUILD)/eco.def final $(FINAL)/$(TOP).def eco_route $(ECO_BUILD)/routed.def eco_repair $(ECO_BUILD)/eco.def eco_final $(ECO_FINAL)/$(TOP).def" || status=1; \
+	  HOLD_STAGE_DEFS="cts $(BUILD)/cts.def routed $(BUILD)/routed.def eco $(BUILD)/eco.def final $(FINAL)/$(TOP).def $(ECO_STAGE_DEFS)" || status=1; \
 	exit $$status
 
-# Picture of the ECO layout with the added cells marked
+# Picture of the change's layout with its cells marked
+# A metal-only change marks the spares that it uses and the revision tie
+# that it moves to; a functional ECO marks the cells that it adds.
 .PHONY: eco-picture
-eco-picture: $(ECO_FINAL)/$(TOP).gds
+ifeq ($(ECO_KIND),metal)
+$(ECO_BUILD)/marked_cells.txt: $(ECO_BUILD)/final/$(TOP).gds
+	@awk -F '\t' '$$1 == "gate" || $$1 == "flop" {print $$3} $$1 == "tie_swap" {print $$3}' $(ECO_BUILD)/spares.tsv | sort -u > $@
+	@echo "picture: $$(wc -l < $@) cells marked, used spares and the moved revision tie"
+ECO_MARKED_KEY := used spares and revision tie
+else
+$(ECO_BUILD)/marked_cells.txt: $(ECO_BUILD)/final/$(TOP).gds
 	@python3 -c 'import re, sys; names = lambda path: set(re.findall(r"^\s*- (\S+) (?!FILLER)\w+ ", open(path).read().split("END COMPONENTS")[0], re.M)); \
-	  print("\n".join(sorted(names(sys.argv[2]) - names(sys.argv[1]))))' $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).def > $(ECO_BUILD)/added_cells.txt
-	@echo "picture: $$(wc -l < $(ECO_BUILD)/added_cells.txt) cells added by the ECO"
-	@PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_FILE=$(ECO_BUILD)/routed.png PICTURE_RESOLUTION=0.25 PICTURE_MARKED=$(ECO_BUILD)/added_cells.txt PICTURE_MARKED_KEY="ECO cells" \
+	  print("\n".join(sorted(names(sys.argv[2]) - names(sys.argv[1]))))' $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).def > $@
+	@echo "picture: $$(wc -l < $@) cells added by the ECO"
+ECO_MARKED_KEY := ECO cells
+endif
+
+eco-picture: $(ECO_BUILD)/marked_cells.txt
+	@PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_FILE=$(ECO_BUILD)/routed.png PICTURE_RESOLUTION=0.25 PICTURE_MARKED=$< PICTURE_MARKED_KEY="$(ECO_MARKED_KEY)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_marked.tcl 2>&1 | { grep -E '^([a-z]+|Error): ' || true; }
 	@convert $(ECO_BUILD)/routed.png -colors 64 \
-	  -set comment "Generated by make eco-picture (flow/picture_marked.tcl) from the ECO's final layout" runs/scid-eco-routed.png
+	  -set comment "Generated by make eco-picture (flow/picture_marked.tcl) from the change's final layout" runs/scid-eco-routed.png
 	@echo "picture: wrote runs/scid-eco-routed.png"
