@@ -128,6 +128,18 @@ expect spare_cells_good 0 '^PASS: largest distance 26\.715 um from u_decoder/g_p
 expect spare_cells_empty 2 '^FAIL: spare_cells cannot run: [^ ]*outline_bad\.def has no components$' \
   python3 scripts/spare_cells.py --def $cases/outline_bad.def
 
+# Base-layer fingerprint
+# The fingerprint of the good spare case is taken, and a copy with one
+# cell moved by a site must differ from it in that cell's tile.
+python3 scripts/base_fingerprint.py --def $cases/spare_cells_good.def --write "$work/fingerprint.txt" > "$work/fingerprint_write.log" 2>&1
+sed -E 's/^(- spare_i00_inv_x1_0 .* PLACED \( )6966 /\17020 /' $cases/spare_cells_good.def > "$work/fingerprint_moved.def"
+expect base_fingerprint_good 0 '^PASS: .* has the base layers of ' \
+  python3 scripts/base_fingerprint.py --def $cases/spare_cells_good.def --check "$work/fingerprint.txt"
+expect base_fingerprint_moved 1 '^FAIL: .*fingerprint_moved\.def differs from the base layers of .* in 1 groups$' \
+  python3 scripts/base_fingerprint.py --def "$work/fingerprint_moved.def" --check "$work/fingerprint.txt"
+expect base_fingerprint_missing 2 '^FAIL: base_fingerprint cannot run: ' \
+  python3 scripts/base_fingerprint.py --def "$work/no_such.def" --check "$work/fingerprint.txt"
+
 # Simulations
 expect xprop_reset_rtl 1 '^FAIL: rtl run, 1 of 8 control outputs unknown' \
   python3 scripts/xprop_reset.py --rtl $cases/xprop_unreset_valid.sv --work "$work/xprop_rtl"
