@@ -42,6 +42,17 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.stamp
 	$(SYNTHESIZE) 2>&1 | tee $(ECO_BUILD)/logs/synth.log | { grep -E --line-buffered '^[a-z]+: ' || true; }
 eco-synth: $(ECO_NETLIST)
 
+# A stage of the change in the layout tool
+ECO_LAYOUT = FLOW_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_BUILD)/edits.tcl $(LAYOUT)
+define run_eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco: $(2) started"
+	@start=$$(date +%s); \
+	$(ECO_LAYOUT) flow/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(2).log | { grep -E --line-buffered '^([a-z_]+: |FIGURE |FAIL: |PASS: )' || true; } ; \
+	status=$${PIPESTATUS[0]}; echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.txt; \
+	test $$status -eq 0
+endef
+
 # Release 1.3's base layers, the start of a metal-only change
 # The fingerprint is committed; make base-fingerprint writes it again from
 # FINGERPRINT_DEF, which must be the final DEF of the release's own build.
@@ -67,7 +78,7 @@ eco-base: $(ECO_BUILD)/base.checked
 
 # The changed logic, mapped onto spare cells
 .PHONY: eco-map eco-route eco-final
-$(ECO_BUILD)/map.stamp: $(ECO_NETLIST) $(ECO_BUILD)/base.checked FORCE
+$(ECO_BUILD)/map.stamp: $(ECO_BUILD)/base.checked $(ECO_NETLIST) FORCE
 	$(call refresh_stamp,$(ECO_NETLIST) $(ECO_BASE).v $(ECO_BASE).def scripts/spare_map.py scripts/eco_patch.py scripts/eco_netlist.py,$(SLOW_LIBS) $(MACRO_LIBS))
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/map.stamp
@@ -112,14 +123,6 @@ ECO_STAGE_DEFS := eco_final $(ECO_BUILD)/final/$(TOP).def
 else
 
 # Patch of the final netlist: changed registers, cones copied, dead gates
-ECO_LAYOUT = FLOW_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_BUILD)/edits.tcl $(LAYOUT)
-define run_eco_stage
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo "eco: $(2) started"
-	@start=$$(date +%s); \
-	$(ECO_LAYOUT) flow/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(2).log | { grep -E --line-buffered '^([a-z_]+: |FIGURE )' || true; } ; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.txt
-endef
 
 .PHONY: eco-patch eco-route eco-repair eco-final
 $(ECO_BUILD)/patch.stamp: $(ECO_NETLIST) $(ECO_BASE).gds FORCE
@@ -234,6 +237,12 @@ eco-checks: $(ECO_FINAL)/$(TOP).gds $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TO
 	python3 scripts/vt_share.py --def $(ECO_FINAL)/$(TOP).def || status=1; \
 	python3 scripts/xprop_reset.py --netlist $(ECO_FINAL)/$(TOP).v --work $(ECO_BUILD)/checks/xprop_reset || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO_FINAL)/$(TOP).v --work $(ECO_BUILD)/checks/scan_shift || status=1; \
+	if [ -f $(ECO_BUILD)/spares.tsv ]; then \
+	  awk -F '\t' '$$1 == "gate" || $$1 == "flop" {print $$3}' $(ECO_BUILD)/spares.tsv | sort -u > $(ECO_BUILD)/used_spares.txt; \
+	  python3 scripts/spare_cells.py --def $(ECO_FINAL)/$(TOP).def --used $(ECO_BUILD)/used_spares.txt \
+	    > $(ECO_BUILD)/logs/spare_cells.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE |PASS:|FAIL:|spare_cells: (island|after))' $(ECO_BUILD)/logs/spare_cells.log || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory hold-buffers HOLD_WORK=$(ECO_BUILD)/checks/hold_buffers HOLD_DEF=$(ECO_FINAL)/$(TOP).def HOLD_SPEF=$(ECO_VIEWS)/$(TOP)_FF.spef \
 	  HOLD_STAGE_DEFS="cts $(BUILD)/cts.def routed $(BUILD)/routed.def eco $(BUILD)/eco.def final $(FINAL)/$(TOP).def $(ECO_STAGE_DEFS)" || status=1; \
 	exit $$status

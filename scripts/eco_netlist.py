@@ -174,11 +174,12 @@ def random_word(key):
 
 
 class Simulator:
-    def __init__(self, netlist, held_low=("scan_en",)):
+    def __init__(self, netlist, held_low=("scan_en",), boundary=random_word):
         self.netlist = netlist
         self.values = {}
         self.functions = {}
         self.held_low = set(held_low)
+        self.boundary = boundary
 
     def function(self, cell_name, pin):
         key = (cell_name, pin)
@@ -204,13 +205,13 @@ class Simulator:
                 continue
             owner, pin = driver
             if owner == "PORT":
-                self.values[current] = 0 if pin in self.held_low else random_word("P:" + pin)
+                self.values[current] = 0 if pin in self.held_low else self.boundary("P:" + pin)
                 stack.pop()
                 continue
             instance = self.netlist.instances[owner]
             cell = self.netlist.cells[instance.cell]
             if cell.kind != "comb":
-                self.values[current] = random_word("S:%s:%s" % (owner, pin))
+                self.values[current] = self.boundary("S:%s:%s" % (owner, pin))
                 stack.pop()
                 continue
             missing = [instance.pins[name] for name in cell.inputs

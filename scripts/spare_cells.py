@@ -50,9 +50,19 @@ def main():
                         help="technology, cell and macro LEF files (default: CHECK_LEFS)")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE_UM,
                         help=f"largest x plus y distance in um from a cell to its island (default {MAX_DISTANCE_UM:g})")
+    parser.add_argument("--used", help="spares that a metal-only change has taken, one name a line; they count as "
+                        "cells of the function, and islands that they leave without a kind are reported, not failed")
     arguments = parser.parse_args()
     if not arguments.lef:
         cannot_run(CHECK, "no LEF files given")
+    used = set()
+    if arguments.used:
+        try:
+            used = {line.strip() for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            cannot_run(CHECK, f"{arguments.used}: {error.strerror}")
+        if not used:
+            cannot_run(CHECK, f"{arguments.used} names no spare")
 
     # Read the masters and the placed components
     try:
@@ -83,9 +93,12 @@ def main():
     wrong_masters = []
     function_cells = []
     left_out = {"macro": 0, "physical": 0, "unplaced": 0}
+    used_found = set()
     for name, master_name, status, x, y, orientation in components:
         plain = unescape(name)
-        is_spare = plain.startswith("spare_") and REVISION_TIES not in plain
+        is_spare = plain.startswith("spare_") and REVISION_TIES not in plain and plain not in used
+        if plain in used:
+            used_found.add(plain)
         if status not in PLACED:
             if is_spare:
                 unplaced.append(plain)
@@ -125,6 +138,10 @@ def main():
         else:
             function_cells.append((plain, master_name, *centre(plain, master_name, x, y, orientation)))
     tie_total = sum(ties.values())
+    if used - used_found:
+        cannot_run(CHECK, f"{len(used - used_found)} used spares are not in the DEF, {sorted(used - used_found)[0]} first")
+    if used:
+        print(f"{CHECK}: {len(used)} spares taken by the change count as cells of the function", flush=True)
     print(f"{CHECK}: {spare_total} spares and {tie_total} spare ties, {len(function_cells)} cells of the function, "
           f"{left_out['macro']} macros, {left_out['physical']} fill, decap and tap cells and "
           f"{left_out['unplaced']} unplaced components left out", flush=True)
@@ -171,7 +188,10 @@ def main():
     elif not incomplete:
         failures += report(True, f"all {len(complete)} islands hold every kind of the {len(KIND_MASTERS)}")
     for number, missing in incomplete:
-        failures += report(False, f"island {number} lacks {', '.join(missing)}")
+        if used:
+            print(f"{CHECK}: island {number} no longer holds {', '.join(missing)}, taken by the change")
+        else:
+            failures += report(False, f"island {number} lacks {', '.join(missing)}")
     failures += report_names(unplaced, "not placed")
     failures += report_names(bad_names, "with a name that does not parse")
     failures += report_names(unknown_kinds, "of an unknown kind")
@@ -179,7 +199,10 @@ def main():
     if (islands or ties) and not (unplaced or bad_names or unknown_kinds or wrong_masters):
         failures += report(True, "every spare is placed, and its name and master give a known kind")
     low, high = SPARE_COUNT_RANGE
-    failures += report(low <= spare_total <= high, f"{spare_total} spare cells ({low} to {high})")
+    failures += report(low - len(used) <= spare_total <= high, f"{spare_total} spare cells ({low - len(used)} to {high})")
+    if used:
+        print(f"FIGURE spare_cells_used {len(used)}")
+        print(f"FIGURE spare_islands_complete {len(complete)}")
 
     # Measure the distance to the nearest complete island
     if not complete:
@@ -202,8 +225,15 @@ def main():
     print(f"{CHECK}: worst cell {name} ({master_name}) at {x:.3f} {y:.3f} um, {distance:.3f} um from island {number}")
     print(f"FIGURE spare_distance_max_um {distance:.3f}")
     print(f"FIGURE spare_distance_mean_um {total / len(function_cells):.3f}")
-    failures += report(beyond == 0, f"largest distance {distance:.3f} um from {name} to a complete island, "
-                       f"{beyond} of {len(function_cells)} cells beyond {arguments.max_distance:g} um")
+    summary = (f"largest distance {distance:.3f} um from {name} to a complete island, "
+               f"{beyond} of {len(function_cells)} cells beyond {arguments.max_distance:g} um")
+    if used:
+        # After a change the islands it drew on may be partial, so the reach
+        # of the free spares is a figure of the change, not a bar
+        print(f"FIGURE spare_cells_beyond {beyond}")
+        print(f"{CHECK}: after the change, {summary}")
+    else:
+        failures += report(beyond == 0, summary)
     return 1 if failures else 0
 
 
