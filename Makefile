@@ -327,7 +327,8 @@ final-checks: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib 
 # Sign-off from a clean build
 # Every stage is built again from the RTL to GDS, the ECO included. The
 # sign-off command and the project's own checks then all run, whatever
-# fails first, and the target fails if any of them did. The whole run
+# fails first, and the target fails if any of them did. While eco/ holds a
+# change, the change is built on the new base and signed off after it. The whole run
 # compares its figures with the committed runs/signoff.csv, so a drift
 # from the record fails its record check. signoff-record runs the same
 # build and writes the record instead, after a change that moves the
@@ -341,6 +342,13 @@ signoff: signoff-space
 	$(MAKE) check-route || status=1; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out build/signoff || status=1; \
+	if [ -n "$(wildcard eco/*.patch)" ]; then \
+	  $(MAKE) eco-final eco-views || status=1; \
+	  $(MAKE) eco-check-route || status=1; \
+	  $(MAKE) eco-checks || status=1; \
+	  $(MAKE) eco-equiv || status=1; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out build/signoff-eco || status=1; \
+	fi; \
 	exit $$status
 
 # Free space that a whole run needs
@@ -469,6 +477,16 @@ test-checks:
 test-faults:
 	tests/run_signoff_ci.sh build/signoff-faults faults
 
+# The change's own configuration on the patched copy: its lock, design,
+# bench and deliberate bugs, so that a patch that no longer applies or a
+# case that no longer catches its fault stops the landing
+.PHONY: test-eco test-eco-faults
+test-eco: eco-src
+	SIGNOFF_CONFIG=$(ECO_CONFIG) tests/run_signoff_ci.sh build/signoff-ci-eco lock,design,bench
+
+test-eco-faults: eco-src
+	SIGNOFF_CONFIG=$(ECO_CONFIG) tests/run_signoff_ci.sh build/signoff-eco-faults faults
+
 # CI runs the tests and the layout side by side, each in order, at pinned
 # thread counts: the sign-off checks of the RTL on SIGNOFF_JOBS cores and
 # the flow on THREADS, which together stay within the machine's cores.
@@ -477,8 +495,10 @@ define ci_step
 	@start=$$(date +%s); $(MAKE) -j 1 $(1); echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+# The patched copy is made first, since both sides read it
 ci:
-	@start=$$(date +%s); $(MAKE) -j 2 ci-tests ci-layout; echo "ci: all took $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); $(if $(wildcard eco/*.patch),$(MAKE) eco-src &&) $(MAKE) -j 2 ci-tests ci-layout; \
+	echo "ci: all took $$(( $$(date +%s) - start )) s"
 
 ci-tests:
 	$(call ci_step,test-model)
@@ -486,6 +506,8 @@ ci-tests:
 	$(call ci_step,test-bench)
 	$(call ci_step,test-faults)
 	$(call ci_step,test-checks)
+	$(if $(wildcard eco/*.patch),$(call ci_step,test-eco))
+	$(if $(wildcard eco/*.patch),$(call ci_step,test-eco-faults))
 
 ci-layout:
 	$(call ci_step,place check-floorplan check-floorplan-bad)
@@ -493,6 +515,9 @@ ci-layout:
 	$(call ci_step,check-route check-route-bad)
 	$(call ci_step,equiv)
 	$(call ci_step,equiv-bad)
+	$(if $(wildcard eco/*.patch),$(call ci_step,eco-final eco-check-route))
+	$(if $(wildcard eco/*.patch),$(call ci_step,eco-frozen))
+	$(if $(wildcard eco/*.patch),$(call ci_step,eco-equiv))
 
 # Functional ECO stages on the final database, active while eco/ holds
 # patches of the sources
