@@ -320,6 +320,8 @@ release 1.3 alone, with its spare cells, and changes the pass bit:
    status. Bit 2 counts as it stands at that edge. A result already formed
    keeps its pass while it waits in the output unit's held slot or on the
    port, because a valid result's data may not change before its transfer.
+   A result whose scan ends while the port and the held slot are both full
+   is formed too, and waits in the output unit with the pass of that edge.
    A write of bit 2 therefore changes the pass of the jobs whose scan ends
    after the write has taken effect, and of no result formed before.
 3. A result with ``pass`` clear counts in ``CRC_FAIL``, as before. Its
