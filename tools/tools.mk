@@ -15,3 +15,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 
 # Equivalence check of a netlist against the RTL
 EQUIVALENCE = tools/equiv.sh
+
+# Mapping of a metal-only change's functions onto the spare cells
+SPARE_MAPPER = tools/map_spares.sh
