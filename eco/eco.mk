@@ -79,12 +79,13 @@ eco-base: $(ECO_BUILD)/base.checked
 # The changed logic, mapped onto spare cells
 .PHONY: eco-map eco-route eco-final
 $(ECO_BUILD)/map.stamp: $(ECO_BUILD)/base.checked $(ECO_NETLIST) FORCE
-	$(call refresh_stamp,$(ECO_NETLIST) $(ECO_BASE).v $(ECO_BASE).def scripts/spare_map.py scripts/eco_patch.py scripts/eco_netlist.py,$(SLOW_LIBS) $(MACRO_LIBS))
+	$(call refresh_stamp,$(ECO_NETLIST) $(ECO_BASE).v $(ECO_BASE).def scripts/spare_map.py scripts/eco_patch.py scripts/eco_netlist.py $(SPARE_MAPPER),$(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS))
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/map.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	@python3 scripts/spare_map.py --base $(ECO_BASE).v --new $(ECO_NETLIST) --def $(ECO_BASE).def --libs $(SLOW_LIBS) $(MACRO_LIBS) \
-	  --edits $@.new --report $(ECO_BUILD)/spares.tsv 2>&1 | tee $(ECO_BUILD)/logs/map.log; test $${PIPESTATUS[0]} -eq 0
+	  --mapper $(SPARE_MAPPER) --edits $@.new --report $(ECO_BUILD)/spares.tsv 2>&1 | tee $(ECO_BUILD)/logs/map.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	@mv $@.new $@
 eco-map: $(ECO_BUILD)/edits.tcl
 

@@ -148,6 +148,11 @@ def gate_kinds(cells, masters):
     return kinds
 
 
+def gate_kinds_single(cells, master):
+    (pin, function), = cells[master].outputs.items()
+    return pin, parse_function(function)
+
+
 def evaluate(tree, values, full):
     kind = tree[0]
     if kind == "var":
@@ -232,6 +237,90 @@ def synthesize(tables, on, care, kinds):
     return gates, output
 
 
+# Mapping by the synthesis tool
+# The function goes to the tool as a sum of products over its support, with
+# every cell but the island kinds left out, and the netlist comes back as
+# gates over the support.
+class Mapper:
+    def __init__(self, command, libs, masters):
+        self.command = command
+        self.libs = [lib for lib in libs if "_LVT_" in lib and "_SEQ_" not in lib]
+        self.kind_of = {master: kind for kind, master in masters.items() if kind in LOGIC_KINDS + ["buf_x2"]}
+        self.work = tempfile.mkdtemp(prefix="spare_map_")
+        self.count = 0
+
+    def map(self, tables, on, care):
+        cubes = prime_cover(tables, on & care, care)
+        if not cubes:
+            fail("a patch function is constant 0, which needs no gate but a low tie")
+        terms = []
+        for cube in cubes:
+            if not cube:
+                fail("a patch function is constant 1, which the islands' low ties cannot hold")
+            terms.append("(" + " & ".join(("v%d" % index) if polarity else ("~v%d" % index) for index, polarity in cube) + ")")
+        self.count += 1
+        source = os.path.join(self.work, "patch%d.v" % self.count)
+        netlist = os.path.join(self.work, "patch%d_mapped.v" % self.count)
+        ports = ", ".join("input v%d" % index for index in range(tables.count))
+        with open(source, "w") as handle:
+            handle.write("module patch(%s, output y);\n  assign y = %s;\nendmodule\n" % (ports, " | ".join(terms)))
+        result = subprocess.run(self.command.split() + ["patch", source, netlist, " ".join(self.kind_of)] + self.libs,
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(netlist):
+            fail("the mapping of a patch function failed: " + (result.stderr or result.stdout)[-400:])
+        return self.read(netlist, tables.count)
+
+    def read(self, path, count):
+        text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+        drivers = {}
+        cells = []
+        for cell, name, body in re.findall(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+            if cell in ("module", "input", "output", "wire"):
+                continue
+            if cell not in self.kind_of:
+                fail(f"the mapping used {cell}, which no island holds")
+            pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", body))
+            cells.append((self.kind_of[cell], {pin: net.strip() for pin, net in pins.items()}))
+        aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M))
+        return cells, aliases
+
+
+def from_mapped(mapped, kinds, count):
+    cells, aliases = mapped
+    outputs = {}
+    for index, (kind, pins) in enumerate(cells):
+        outputs[pins[kinds[kind][1]]] = index
+    order = []
+    placed = {}
+
+    def signal(net):
+        net = aliases.get(net, net)
+        match = re.fullmatch(r"v(\d+)", net)
+        if match and int(match.group(1)) < count:
+            return ("var", int(match.group(1)))
+        if net not in outputs:
+            fail(f"the mapped patch reads {net}, which nothing drives")
+        index = outputs[net]
+        if index not in placed:
+            kind, pins = cells[index]
+            inputs = [signal(pins[pin]) for pin in kinds[kind][0]]
+            order.append((kind, inputs))
+            placed[index] = len(order) - 1
+        return ("gate", placed[index])
+
+    output = signal("y")
+    return order, output
+
+
+def build_function(tables, on, care, kinds, mapper):
+    if mapper is None:
+        return synthesize(tables, on, care, kinds)
+    for index, word in enumerate(tables.variables):
+        if (word ^ on) & care == 0:
+            return [], ("var", index)
+    return from_mapped(mapper.map(tables, on, care), kinds, tables.count)
+
+
 def prime_cover(tables, on, care):
     """Greedy cover of the on-set by prime cubes, with the off-care set as don't care."""
     count = tables.count
@@ -268,6 +357,8 @@ def main():
     parser.add_argument("--scope", nargs="+", default=["u_core_regs.", "u_decoder.u_output.", "u_csr."],
                         help="name prefixes of the registers proved one by one")
     parser.add_argument("--held-low", nargs="*", default=["scan_en"])
+    parser.add_argument("--mapper", help="command that maps a function onto the island kinds; "
+                        "without it the script's own sum of products is used")
     arguments = parser.parse_args()
 
     for path in [arguments.base, arguments.new, arguments.def_file] + arguments.libs:
@@ -414,6 +505,8 @@ def main():
     # seldom reach a change behind a wide address compare, so each failed
     # proof adds its counterexample to the words, and the search goes on.
     kinds = gate_kinds(cells, spares.masters)
+    kinds["buf_x2"] = (cells[spares.masters["buf_x2"]].inputs,) + gate_kinds_single(cells, spares.masters["buf_x2"])
+    mapper = Mapper(arguments.mapper, arguments.libs, spares.masters) if arguments.mapper else None
     targets = [(name, base_registers[name]) for name in changed] + [(name, None) for name in added]
     for name, base_instance in targets:
         new_instance = new_registers[name]
@@ -455,7 +548,7 @@ def main():
             if table is None:
                 break
             on, table_care, count = table
-            gates, output = synthesize(Tables(count), on, table_care, kinds)
+            gates, output = build_function(Tables(count), on, table_care, kinds, mapper)
             described = ", ".join(signal_name(signal, flop_of, base) for signal in support)
             model = prove_patch(formula, base, new, held, new_instance, base_instance, support, gates, output, kinds, copies)
             if model is None:
@@ -505,7 +598,7 @@ def main():
             tables = Tables(len(inputs))
             tree = parse_function(cell.outputs[pin])
             on = evaluate(tree, {name: tables.variables[index] for index, name in enumerate(cell.inputs)}, tables.full)
-            cell_gates, cell_output = synthesize(tables, on, tables.full, kinds)
+            cell_gates, cell_output = build_function(tables, on, tables.full, kinds, mapper)
             if not cell_gates:
                 return inputs[cell_output[1]]
             nets = place_gates(cell_gates, inputs, f"copy of {source} ({cell.name})")
