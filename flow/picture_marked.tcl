@@ -49,10 +49,44 @@ gui::show {
 
   # Mark the cells of the listed patterns in red
   set marked [open $::env(PICTURE_MARKED)]
-  foreach name [split [string trim [read $marked]] \n] {
+  set marked_names [split [string trim [read $marked]] \n]
+  foreach name $marked_names {
     select -type Inst -name $name -highlight 4
   }
   close $marked
+
+  # Name the marked groups where a few cells would not show
+  # Spares are grouped by island; any other marked cell is named alone.
+  if {[info exists ::env(PICTURE_MARKED_LABELS)] && $::env(PICTURE_MARKED_LABELS) ne ""} {
+    set groups [dict create]
+    foreach name $marked_names {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "picture: no cell $name"
+      }
+      if {[regexp {^spare_i(\d+)_} $name -> island]} {
+        set key "island $island"
+      } elseif {[regexp {g_bit\[(\d+)\]} $name -> bit]} {
+        set key "METAL_REV bit $bit"
+      } else {
+        set key $name
+      }
+      dict lappend groups $key [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]]]
+    }
+    dict for {key points} $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set count [llength $points]
+      if {[string match "island *" $key]} {
+        add_label -position [list $x [expr {$y + 3}]] -anchor center -color red -size 11 "$key: $count"
+      } else {
+        add_label -position [list $x [expr {$y - 3}]] -anchor center -color white -size 11 $key
+      }
+    }
+  }
 
   # Name a second group of cells where they stand
   if {[info exists ::env(PICTURE_LABELLED)] && $::env(PICTURE_LABELLED) ne ""} {
