@@ -98,6 +98,43 @@ min = 0
 figure = "hold_slack_shift_FF_ns"
 min = 0
 
+# Release 1.4's own bugs
+[[fault]]
+patch = "eco/faults/lenerr_pass_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lenerr_pass_reset_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lenerr_pass_axi_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lenerr_pass_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/pass_gated_at_port.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/crc_fail_from_crc.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lenerr_pass_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lenerr_pass_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/metal_rev_zero.patch"
+fails = "bench"
+
 # Release 1.3's bugs, planted in the patched copy
 [[fault]]
 name = "flush_queue_unmarked"
