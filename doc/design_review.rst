@@ -410,3 +410,66 @@ operation, at mode changes and against the budgets.
      - Only the RTL, model and case-generator patches and the tracker cases
        are applied. The two design patches are dropped.
      - ``signoff run --only design,bench`` on ``signoff/scid.toml``
+
+The metal-only change of release 1.4
+------------------------------------
+
+Release 1.4 clears ``pass`` on a result with a length error unless
+``CTRL`` bit 2 is set, and sets ``METAL_REV`` to 1, on the metal layers of
+release 1.3 alone. The request was read against the requirements, the
+specification, the ECO make targets, the CI script and the sign-off
+command's frozen and ECO notes, for cases that fail in ordinary operation,
+at resets and mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The rebuilt start differs from release 1.3's layout by a few cells or
+       fill, yet ``record`` (sixteen figures within tolerance) and
+       ``frozen`` (the change against its own start) both pass, and the new
+       metal masks fit no held wafer.
+     - Masks that fit no wafer
+     - A fingerprint of release 1.3's base layers (name, master, place,
+       orientation, fill) is committed with its generator, and the change
+       stops at once when the rebuilt start differs.
+     - ``make eco-base`` ahead of the mapping, seen to stop on a DEF with
+       one filler moved; the fingerprint's bad-input runs in CI
+   * - K2
+     - The specification as a patch in ``eco/`` stops ``make eco-src``,
+       which copies only the RTL, model, testbench, cases and bench list,
+       and the shipped documents would still describe release 1.3.
+     - Breaks every ECO target
+     - The documents are edited in place and marked from release 1.4.
+       Only RTL, model, generator, cases and bench list are patches.
+     - ``make eco-src`` in CI
+   * - K3
+     - Bit 2 ANDed into ``pass`` after the status register changes a result
+       that waits on the port, which breaks the rule that a valid result's
+       data holds until its transfer.
+     - Wrong result at the port
+     - ``pass`` is decided once, when the output unit forms the result.
+       The bench writes bit 2 while results wait on the port, in the held
+       slot and in decode.
+     - The ``backpressure`` cases and the fault ``pass_gated_at_port`` in
+       ``faults`` on ``signoff/scid_metal.toml``
+   * - K4
+     - CI runs ``lock``, ``design``, ``bench`` and ``faults`` only on the
+       block's configuration, so a patch that no longer applies, or a case
+       that no longer catches bit 2 ignored, lands unseen.
+     - Lets a broken change land
+     - CI runs them on ``signoff/scid_metal.toml`` too.
+     - ``make test-eco`` and ``make test-eco-faults`` in ``.ci/run``
+   * - K5
+     - Bit 2 reset from the combined reset beside it reads 0 after an AXI
+       reset alone and clears pass on the next length-error result.
+     - Wrong pass after an AXI reset
+     - Bit 2 is reset by ``core_rst_n`` only.
+     - The ``axi_reset`` cases and the fault ``lenerr_pass_axi_reset`` in
+       ``faults`` on ``signoff/scid_metal.toml``

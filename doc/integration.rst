@@ -376,6 +376,41 @@ apply the chip's derates to their arcs as to any cell's.
        budgets resolved against its clock trees
      - The SS parasitics
 
+Release 1.4
+-----------
+
+Release 1.4 is made on the metal layers of release 1.3 alone. Every cell,
+its place and the fill are release 1.3's, and only the wires and vias of
+M1 to M4 and V1 to V3 change, so wafers held after the base layers of
+release 1.3 can be finished with the new metal masks. Pins, pin order,
+outline, the power grid and the reserved tracks are unchanged.
+
+The change clears ``pass`` on a result whose codeword has a length error
+(the specification's section Length-error pass). A codeword that ended
+early or late can still decode with a zero CRC, and in release 1.3 its
+payload then passed. ``CTRL`` bit 2 (``LENERR_PASS``) gives release 1.3's
+pass back while it is set.
+
+Your firmware must know three things:
+
+- Release 1.3 firmware writes 1 or 3 to ``CTRL``, which leaves bit 2 clear,
+  so it gets the new rule without a change.
+- Every ``CTRL`` write with byte 0 strobed writes bit 2. Firmware that
+  keeps bit 2 set writes 5 (or 4) to set combining, and 7 (or 6) to flush.
+  A flush write of 3 or 2 clears bit 2.
+- Bit 2 is reset by ``core_rst_n`` only. An AXI reset alone leaves it as
+  it was.
+
+A result counts in ``CRC_FAIL`` whenever its ``pass`` is clear, so length
+errors with a zero CRC count there from release 1.4; ``ERRORS`` bits 15:0
+still count every length error. ``pass`` is decided when the result is
+formed, so a result that waits on the port keeps the pass it had when bit
+2 changed.
+
+Software tells the layouts apart by ``METAL_REV``, which reads 1 in
+release 1.4 and 0 in release 1.3 (`Metal revision`_). On release 1.3,
+bit 2 reads 0 and does nothing.
+
 Release 1.3 views
 -----------------
 
@@ -406,7 +441,8 @@ Software reads ``METAL_REV`` with a whole-word AXI4-Lite read of address
 0x044. The response is OKAY, also while the core is in reset, bits 7:0
 give the revision and the other bits read 0. Release 1.3 reads 0. ``ID``
 keeps its value in every revision, so software that tells layouts apart
-reads both.
+reads both. Release 1.4 reads 1: its bit 0 is driven by the ``u_high``
+cell of bit 0, and bits 7:1 are as in release 1.3.
 
 Each bit is driven by its own tie cell in the CSR, and a tie cell of the
 other polarity stands beside it with its output open. A change on M1 and

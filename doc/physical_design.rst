@@ -823,23 +823,82 @@ Both run in ``final-checks``.
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
-You make a later change on the final database of the release, with its
-cells and fill in place. Synthesize the changed RTL and find the changed
-logic as for a functional ECO, then build it from spare cells of the
-nearest islands: disconnect each spare's inputs from its island tie and
-connect them and its output to the nets of the change, remove the wires of
-every net whose pins changed, and route those nets incrementally. To set a
-``METAL_REV`` bit, move the bit's wire from the pin ``L`` of its ``u_low``
-cell to the pin ``H`` of the ``u_high`` cell beside it, and change the
-value in ``rtl/scid_csr.sv`` to match, or the equivalence proofs fail. The
-change then needs a configuration of its own with a ``[frozen]`` table
-that starts from the release's final DEF and keeps ``base_layers`` (the
-same cells in the same places, fill included) with ``ports``, ``pins``,
-``pin_order`` and ``outline`` (``signoff help logic``, section frozen).
-The ``logic`` kind allows only sizes, buffers and swaps, so it does not
-fit a functional change.
-A spare flip-flop that a change uses leaves its chain position as it is,
-so the chain stays whole and the new register stays testable.
+You make a later change on the final database of the release as make
+rebuilds it, with its cells and fill in place, and only the wires and vias
+of M1 to M4 and V1 to V3 change. Release 1.4 was made this way on release
+1.3 (``runs/release_1_4.rst``). The sources stay the release's, and the
+change is carried by patches in ``eco/`` as for a functional ECO, with
+``ECO_KIND`` = metal (the default). You run the stages with make, each in
+``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+   * - ``eco-src``, ``eco-synth``
+     - Applies ``eco/*.patch`` to a copy of the sources and synthesizes the
+       patched RTL with the block's script
+   * - ``eco-base``
+     - ``scripts/base_fingerprint.py`` compares the rebuilt final DEF with
+       the committed fingerprint of the release's base layers
+       (``eco/base_layers_1_3.txt``) and stops the change at once, naming
+       the 20 um tiles or masters that differ
+   * - ``eco-map``
+     - ``scripts/spare_map.py`` finds the changed registers, moves each
+       changed ``METAL_REV`` bit to its high tie, and writes each changed
+       register's new data as a function of its old data net and a few
+       base nets. It maps the function onto the island kinds and takes
+       the nearest free spares
+   * - ``eco-route``
+     - ``flow/metal_route.tcl`` applies the edits in a session read from
+       the DEF, holds every other net as special wiring, routes the
+       changed nets on M2 to M4, and splices their wiring into the base
+       DEF with ``scripts/metal_splice.py``
+   * - ``eco-final``
+     - ``flow/metal_final.tcl`` gives every open output an empty net of its
+       own name and writes the final database, netlist and GDS
+   * - ``eco-check-route``, ``eco-checks``, ``eco-frozen``, ``eco-equiv``
+     - The route check in both modes, the project's own checks, the
+       sign-off's frozen check, and the equivalence proofs
+   * - ``eco-views``, ``eco-picture``
+     - The hand-off views and the layout picture with the used spares and
+       the moved revision tie marked
+
+The mapping needs no new cell. A register that the change adds takes a
+spare flip-flop, which keeps its clock, scan enable and chain place, so
+full scan holds. Its output is the chain net, which the new loads join,
+and its output is inverted (``QN``), which the mapping takes into account.
+The new data of a changed register is found by a search over small sets
+of base nets, first on simulation words and then by the solver: each
+failed proof adds its counterexample to the words, until a set is proved.
+Where no base net will serve, the search may copy a few gates of the new
+netlist's cone. The function is then built from the island kinds as a sum
+of products (``NAND2``, ``NAND3`` and ``INVx1``) where no circuit of one or
+two gates fits, and the gates go to the island nearest to the pins that
+they join, or gate by gate to the nearest island that still has the kind.
+The island ties are low ties only, so a gate that needs an input held
+high would take an unused inverter whose input stays on its tie; the
+change of release 1.4 needed none.
+
+Two rules keep the upper masks as they are. A net whose pins change is
+routed again from scratch, so the mapping never uses a net with wires or
+vias above M4, and the route stage stops if an edit touches one. The
+router moves neighbours and clock trunks in an incremental route, so
+every other net is held as special wiring in the session, and the stage
+compares every line of the result outside the changed nets with the base
+DEF. A gate that the change leaves without a load stays in place with its
+inputs as they were.
+
+The change's own configuration is ``signoff/scid_metal.toml``. It includes
+the locked ``signoff/scid_metal.limits.toml``, points at the patched copy,
+gives ``files.synth`` the netlist synthesized from the patched RTL, and
+has a ``[frozen]`` table that starts from the release's final DEF and
+keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``, with M5 to M9 and V4 to V9 as its
+``layers``. Its goals allow no cell added, removed, resized or moved.
+The spare check of ``eco-checks`` counts the used spares as cells of the
+function and reports the reach of the spares left free.
 
 Functional ECO
 --------------
