@@ -214,6 +214,14 @@ eco-check-route: $(ECO_BUILD)/final/$(TOP).gds
 	done; \
 	exit $$status
 
+# Direct proof of the change's netlist against the patched RTL
+# It runs apart from the two proofs below, since its answer is not needed
+# for them; a run that ends without an answer says so and fails.
+.PHONY: eco-equiv-direct
+eco-equiv-direct: $(ECO_FINAL)/$(TOP).gds $(ECO_NETLIST)
+	@$(EQUIV_SETTINGS) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
+	  EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_DIR=$(ECO_BUILD)/equiv-direct $(EQUIVALENCE)
+
 # Equivalence of the ECO netlist with the patched RTL, in two proofs
 # The netlist synthesized from the patched RTL is proved equal to it, and
 # the ECO netlist equal to that netlist by the sign-off's own check. A

@@ -418,8 +418,11 @@ def main():
         new_high = new.instances[high].pins.get("H")
         if not (low_net and base.loads.get(low_net)) or not new_high or not new.loads.get(new_high) or new.loads.get(new_low):
             continue
-        net = new_net(high + "_H")
-        move(high, "H", net)
+        # The high tie's own net, which has no load, takes the bit's loads
+        net = base.instances[high].pins.get("H")
+        if net is None:
+            net = new_net(high + "_H")
+            move(high, "H", net)
         for owner, pin in list(base.loads[low_net]):
             move(owner, pin, net)
         report.append(("tie_swap", name, high, net))
