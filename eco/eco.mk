@@ -216,17 +216,23 @@ eco-check-route: $(ECO_BUILD)/final/$(TOP).gds
 
 # Direct proof of the change's netlist against the patched RTL
 # It runs apart from the two proofs below, since its answer is not needed
-# for them; a run that ends without an answer says so and fails.
+# for them; a run that ends without an answer says so and fails. The hints
+# come from the synthesis of the patched RTL, or with
+# ECO_DIRECT_STAGES=build/flow/synth/stages from the base's synthesis,
+# whose register names the change's netlist keeps.
+ECO_DIRECT_STAGES ?= $(ECO_BUILD)/synth/stages
+ECO_DIRECT_DIR ?= $(ECO_BUILD)/equiv-direct
 .PHONY: eco-equiv-direct
 eco-equiv-direct: $(ECO_FINAL)/$(TOP).gds $(ECO_NETLIST)
-	@$(EQUIV_SETTINGS) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
-	  EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_DIR=$(ECO_BUILD)/equiv-direct $(EQUIVALENCE)
+	@$(EQUIV_SETTINGS) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_DIRECT_STAGES) \
+	  EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_DIR=$(ECO_DIRECT_DIR) $(EQUIVALENCE)
 
 # Equivalence of the ECO netlist with the patched RTL, in two proofs
 # The netlist synthesized from the patched RTL is proved equal to it, and
-# the ECO netlist equal to that netlist by the sign-off's own check. A
-# direct proof of the ECO netlist against the patched RTL found no relation
-# between the registers within 1,200 s.
+# the ECO netlist equal to that netlist by the sign-off's own check. The
+# direct proof of the ECO netlist against the patched RTL ended without an
+# answer after 865 s of its 1,200 s with either set of hints: no relation
+# between the registers was found, and 1,002 registers had no partner.
 eco-equiv: $(ECO_FINAL)/$(TOP).gds $(ECO_NETLIST)
 	@$(EQUIV_SETTINGS) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
 	  EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv $(EQUIVALENCE)
