@@ -288,3 +288,14 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,137 um2 of cells
+   * - ``release_1_4.rst``, metal-only change of release 1.4, whole run
+     - 8bf2854
+     - Change on the final database of release 1.3, M1 to M4 and V1 to
+       V3 only; sign-off 29 checks passed, mutants open (25 of 30), and
+       the base 28
+     - +93.6 ps
+     - 0 ps
+     - +4.7 ps
+     - 0
+     - 0
+     - 13,137 um2 of cells

@@ -549,3 +549,63 @@ passed, and the command ended SIGNOFF OPEN with 29 checks passed:
    PASS  faults       18 of 18 items passed, 213 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's final database
+(``runs/release_1_4.rst``). ``make signoff`` now rebuilds the base and
+signs it off with ``signoff/scid.toml`` as before, and then builds the
+change and signs it off with ``signoff/scid_metal.toml``; the record holds
+the figures of both configurations, 14 rows each.
+
+``make signoff-record`` from a clean clone of 8bf2854, beside the
+project's folder, took 3,256 s (54 minutes). The base ended as release
+1.3's record run did, and wrote its 14 figures unchanged. The change ended
+SIGNOFF OPEN with 29 checks passed, ``frozen`` among them, and only the
+mutant score open:
+
+::
+
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  frozen       18 of 18 items passed, 291 s
+   PASS  faults       27 of 27 items passed, 210 s
+   OPEN  mutants      1 of 2 items passed, 685 s
+   SIGNOFF OPEN scid_metal (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scid`` (release 1.3)
+     - ``scid_metal`` (release 1.4)
+     - Cause
+   * - Hold slack
+     - +4.730 ps
+     - +4.702 ps
+     - The same FF path at an input port, 0.03 ps less; the cause was
+       not traced
+   * - Wire length
+     - 808,504 um
+     - 808,914 um
+     - The 33 rerouted nets
+   * - Power
+     - 129.201 mW
+     - 129.202 mW
+     - The new loads and wires
+   * - Synthesized cells
+     - 69,858
+     - 70,141
+     - ``files.synth`` is the netlist synthesized from the patched RTL;
+       the layout keeps release 1.3's 79,644 cells
+   * - Timed endpoints
+     - 75,928
+     - 75,930
+     - Two endpoints whose data were constant in the base and are driven
+       by logic now, the used spare flip-flop's among them; the second
+       was not traced
+
+The other nine figures are equal in both rows. Both mutant checks drew the
+same 30 and 20 mutants and left the same survivors (0, 8, 18, 26 and 29;
+control 92, 103, 104, 105 and 106), and mutant 10 was set aside by the
+command's rule and redrawn in each.
