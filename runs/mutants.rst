@@ -542,3 +542,36 @@ module bound into the RTL and passed to ``tests/run_bench.sh -j 4`` as an extra
 source file on commit 4d3cb31. The result cycles of mutant 105 come from the
 third run's mutant build, run with its ``.cmd`` line and
 ``+signoff_mutant=105``, beside the same build with no mutant chosen.
+
+Numbering in the whole run of release 1.4
+-----------------------------------------
+
+The whole run of release 1.4 (``runs/signoff_record.rst``, section Release
+1.4) names the five control survivors with other numbers, on both
+configurations, for the same five expressions; why the numbers moved was
+not traced. Its notes give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number above
+     - Number in those runs
+     - Expression
+   * - 92
+     - 92
+     - ``scid_frozen.sv:131``, ``job_e`` loaded in every cycle but the start
+   * - 102
+     - 103
+     - ``scid_scl_control.sv:670``, ``path_read_stage`` loaded in every cycle
+   * - 103
+     - 104
+     - ``scid_frozen.sv:123``, ``log2n`` and ``mode`` loaded in every cycle
+       but the start
+   * - 104
+     - 105
+     - ``scid_event_counter.sv:44``, full flag of bits 23:16 of ``CRC_FAIL``
+   * - 105
+     - 106
+     - ``scid_scl_control.sv:460``, root spacing test inverted
+
+The sections above keep the numbers of the runs that they record.
