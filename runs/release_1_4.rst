@@ -344,6 +344,12 @@ island 33 ``oai21``), and every cell of the function within 33.9 um (x
 plus y) of a complete island (release 1.3: 32.3 um), 0 of 78,488 beyond
 40 um.
 
+``make signoff`` from a clean clone of the tag ``v1.4`` (5dd7224) rebuilt
+both layouts in 2,956 s and ended SIGNOFF OPEN with 29 checks passed on
+the base and 30 on the change, ``record`` comparing all 16 figures of
+each and only the mutant score open (``runs/signoff_record.rst``, section
+Whole run from the tag of release 1.4).
+
 Equivalence
 -----------
 
@@ -401,16 +407,16 @@ spares and the moved tie); its pixels equal the committed picture's.
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of commit 8bf2854, with an empty ``HOME``,
-passed in 2,313 s (39 minutes), of a limit of 180 minutes, while the
-whole run of release 1.4 shared the machine, so the time is an upper
-bound. Of the steps it adds, ``test-eco`` (``lock``, ``design`` and
-``bench`` of the change) took 46 s, the change's route and final stages
-with the route check 132 s, ``eco-frozen`` 217 s and ``eco-equiv`` 96 s;
-``test-bench`` took 1,192 s, ``test-faults`` 432 s and the bad-input runs
-110 s (40 of 40 passed). The commit of the release differs from 8bf2854
-only in its documents, the record and the hints of the direct proof,
-which CI does not run.
+``.ci/run`` in a clean clone of the tag ``v1.4`` (5dd7224), with an empty
+``HOME`` and nothing else on the machine, passed in 1,055 s (18 minutes),
+of a limit of 180 minutes. Of the steps that it adds, ``test-eco``
+(``lock``, ``design`` and ``bench`` of the change) took 35 s and
+``test-eco-faults`` (the 27 faults on the patched copy) 363 s on the tests'
+side, and the change's route and final stages with the route check 100 s,
+``eco-frozen`` 124 s and ``eco-equiv`` 71 s on the layout side. The tests'
+side, which sets the total, took 1,049 s, and the layout side 713 s.
+An earlier run in a clean clone of commit 8bf2854 passed in 2,313 s
+while the whole run of release 1.4 shared the machine.
 
 Not checked or still open
 -------------------------

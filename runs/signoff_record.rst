@@ -609,3 +609,27 @@ The other nine figures are equal in both rows. Both mutant checks drew the
 same 30 and 20 mutants and left the same survivors (0, 8, 18, 26 and 29;
 control 92, 103, 104, 105 and 106), and mutant 10 was set aside by the
 command's rule and redrawn in each.
+
+Whole run from the tag of release 1.4
+-------------------------------------
+
+``make signoff`` ran from a clean clone of the tag ``v1.4`` (5dd7224),
+beside the project's folder, and took 2,956 s (49 minutes). It rebuilt
+release 1.3's layout, which matched the fingerprint of its base layers
+(0 differences), and the change on it (33 nets rerouted, 0 held nets
+differing), with the route checks, own checks and the two-step
+equivalence proof passed, and compared both configurations with the
+record:
+
+::
+
+   PASS  faults       18 of 18 items passed, 167 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
+   PASS  frozen       18 of 18 items passed, 268 s
+   PASS  faults       27 of 27 items passed, 191 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid_metal (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, levels
+
+The mutant checks ended as in the recorded run, 25 of 30 on each
+configuration.
