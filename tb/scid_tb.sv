@@ -172,6 +172,9 @@ module scid_tb;
   logic [63:0] res_held_data;
   logic [15:0] res_held_status;
   logic   res_valid_seen = 1'b0;
+  int     descriptors_taken = 0;
+  int     codewords_started = 0;
+  logic   llr_in_codeword = 1'b0;
   longint llr_last_cycle [RESULT_DEPTH];
   longint res_valid_cycle [RESULT_DEPTH];
   longint res_fire_cycle [RESULT_DEPTH];
@@ -222,8 +225,20 @@ module scid_tb;
       res_held_data = res_data;
       res_held_status = res_status;
 
+      // A codeword's first beat is taken only after its descriptor
+      if (llr_fire && !llr_in_codeword) begin
+        if (descriptors_taken <= codewords_started) begin
+          report_error($sformatf("LLR beat of codeword %0d taken before its descriptor", codewords_started));
+        end
+        codewords_started++;
+      end
+      if (llr_fire) begin
+        llr_in_codeword = !llr_last;
+      end
+
       if (desc_fire) begin
         last_desc_fire = cycle;
+        descriptors_taken++;
       end
 
       if (llr_fire) begin
@@ -269,6 +284,9 @@ module scid_tb;
     end
     if (!core_rst_n) begin
       core_reset_acted = 1'b1;
+      descriptors_taken = 0;
+      codewords_started = 0;
+      llr_in_codeword = 1'b0;
     end
     core_reset_sampled = core_rst_n;
   end
@@ -1006,9 +1024,9 @@ module scid_tb;
           repeat (int'(a[15:0])) step();
         end
 
-        // Offer the queued descriptor through the release
+        // Offer the queued descriptor through the release, or release at once (a[1], a reset of one cycle)
         OP_CORE_RELEASE: begin
-          repeat (2) step();
+          repeat (a[1] ? 0 : 2) step();
           if (a[0] && !desc_valid) begin
             fail_now("no descriptor is offered at the end of the core reset");
           end
