@@ -118,6 +118,7 @@ module scid #(
 
   // Core-domain registers
   logic        combine_enable;
+  logic        lenerr_pass;
   logic [7:0]  rv_sequence;
   logic [19:0] slot_length;
   logic        flush;
@@ -153,6 +154,7 @@ module scid #(
     .answer_error           (answer_error),
     .answer_data            (answer_data),
     .combine_enable         (combine_enable),
+    .lenerr_pass            (lenerr_pass),
     .rv_sequence            (rv_sequence),
     .slot_length            (slot_length),
     .flush                  (flush),
@@ -393,6 +395,7 @@ module scid #(
     .job_a          (job_a),
     .job_frozen     (frozen),
     .job_status     (decoder_job_status),
+    .lenerr_pass    (lenerr_pass),
     .staging_read   (decoder_staging_read),
     .staging_address(decoder_staging_address),
     .staging_data   (decoder_staging_data),

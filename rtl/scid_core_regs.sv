@@ -16,6 +16,7 @@ module scid_core_regs (
   output logic [31:0] answer_data,
 
   output logic        combine_enable,
+  output logic        lenerr_pass,
   output logic [7:0]  rv_sequence,
   output logic [19:0] slot_length,
   output logic        flush,
@@ -81,17 +82,20 @@ module scid_core_regs (
   assign write_rv_sequence = (state == STATE_EXECUTE) && captured_write && (captured_address == 10'h002);
   assign write_slot_length = (state == STATE_EXECUTE) && captured_write && (captured_address == 10'h003);
 
-  // CTRL bit 1 frees every entry at the edge that ends the execute cycle (release 1.2)
+  // CTRL bit 1 frees every entry at the edge that ends the execute cycle
   assign flush = write_ctrl && captured_strobe[0] && captured_data[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       combine_enable <= 1'b1;
+      lenerr_pass <= 1'b0;
       rv_sequence <= 8'h78;
       slot_length <= SLOT_LENGTH_RESET;
     end else begin
       if (write_ctrl && captured_strobe[0]) begin
         combine_enable <= captured_data[0];
+        // CTRL bit 2 keeps the pass of a length-error result
+        lenerr_pass <= captured_data[2];
       end
       if (write_rv_sequence && captured_strobe[0]) begin
         rv_sequence <= captured_data[7:0];
@@ -193,7 +197,7 @@ module scid_core_regs (
     register_data = 32'd0;
     register_found = 1'b1;
     case (captured_address)
-      10'h001: register_data = {31'd0, combine_enable};
+      10'h001: register_data = {29'd0, lenerr_pass, 1'b0, combine_enable};
       10'h002: register_data = {24'd0, rv_sequence};
       10'h003: register_data = {12'd0, slot_length};
       10'h004: register_data = {11'd0, queued, decoder_busy, frontend_busy, open_entries};

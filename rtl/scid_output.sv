@@ -19,6 +19,7 @@ module scid_output #(
   input  logic                       finish,
   input  logic                       finish_skip,
   input  logic [15:0]                finish_status,
+  input  logic                       lenerr_pass,
   input  logic [3:0]                 active_paths,
   input  logic [12*LIST_SIZE-1:0]    metrics,
   output logic                       finish_busy,
@@ -132,7 +133,8 @@ module scid_output #(
           end
           if (scan_index + 4'd1 == active_paths) begin
             state <= PUSH;
-            result_status[0] <= (best_valid && best_pass) || pass;
+            // A length error clears pass unless CTRL bit 2 is set
+            result_status[0] <= ((best_valid && best_pass) || pass) && (!result_status[4] || lenerr_pass);
           end else begin
             scan_index <= scan_index + 4'd1;
           end

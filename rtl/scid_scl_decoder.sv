@@ -15,6 +15,7 @@ module scid_scl_decoder #(
   input  logic [6:0]    job_a,
   input  logic [1023:0] job_frozen,
   input  logic [15:0]   job_status,
+  input  logic          lenerr_pass,
 
   output logic          staging_read,
   output logic [6:0]    staging_address,
@@ -268,6 +269,7 @@ module scid_scl_decoder #(
     .finish        (finish),
     .finish_skip   (finish_skip),
     .finish_status (finish_status),
+    .lenerr_pass   (lenerr_pass),
     .active_paths  (active_paths),
     .metrics       (metrics),
     .finish_busy   (finish_busy),

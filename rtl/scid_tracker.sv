@@ -115,7 +115,7 @@ module scid_tracker (
     end
   end
 
-  // Flush boundary (release 1.2): descriptors accepted up to the flush's edge are stale
+  // Flush boundary: descriptors accepted up to the flush's edge are stale
   // A handshake at the flush's own edge counts as before it, so the flush wins over the push.
   logic [QUEUE_DEPTH-1:0] queue_stale;
   logic                   job_stale;

@@ -125,3 +125,40 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/metal_revision_bit.patch"
 fails = "bench"
+
+# Length-error pass bugs
+[[fault]]
+patch = "tests/faults/lenerr_pass_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lenerr_pass_reset_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lenerr_pass_axi_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lenerr_pass_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_gated_at_port.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_fail_from_crc.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lenerr_pass_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lenerr_pass_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_rev_zero.patch"
+fails = "bench"
