@@ -262,8 +262,13 @@ module scid_core_regs (
   end
 
   // Either reset answers at once, and a core reset answers with an error and data 0
+  // Under the AXI reset the toggle takes the request toggle's reset value, not its
+  // current one, because the last edge of a one-cycle AXI reset is also the edge
+  // that clears the request toggle, and a copy taken there would replay the access.
   always_ff @(posedge clk) begin
-    if (!rst_n || !axi_rst_n) begin
+    if (!axi_rst_n) begin
+      answer_toggle <= 1'b0;
+    end else if (!rst_n) begin
       answer_toggle <= request_toggle;
     end else if (state == STATE_ANSWER) begin
       answer_toggle <= !answer_toggle;

@@ -116,9 +116,10 @@ module scid_ingest
     end
   end
 
-  // Ready is cleared from the reset pin so that no beat is taken at the reset edge
+  // Ready is cleared from the reset pin and from its registered copy, so that no
+  // beat is taken at the reset edge or while the ingest is still in reset
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       llr_ready <= 1'b0;
     end else begin
       llr_ready <= taking_next && (buffer_count_next != 2'd2);

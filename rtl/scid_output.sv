@@ -155,7 +155,7 @@ module scid_output #(
   assign port_free = !res_valid || res_ready;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       res_valid <= 1'b0;
     end else if (port_free) begin
       res_valid <= hold_valid || push;
