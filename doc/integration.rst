@@ -197,11 +197,10 @@ Resets
 
 Each domain has a synchronous active-low reset, ``core_rst_n`` on
 ``core_clk`` and ``axi_rst_n`` on ``axi_clk``, which the chip's reset
-controller releases in step with that clock. Each reset is registered once
-at its pin, and the domain's logic is reset from that copy. The ready and
-valid flip-flops of the domain's ports are cleared from the pin itself, so
-a port stops accepting at the first edge that samples the reset and
-accepts again at the first edge after the logic leaves reset.
+controller releases in step with that clock. Either may last a single
+cycle of its clock. A port stops accepting at the first edge that samples
+its domain's reset, and a transfer at that edge belongs to the traffic that
+the reset discards (specification, section Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1

@@ -178,9 +178,9 @@ Result status
      - Description
    * - 0
      - ``pass``
-     - The chosen path's CRC-24C is zero and, from release 1.4, the job has
-       no length error unless ``CTRL`` bit 2 is set (release 1.3: the CRC
-       alone). Decided when the result is formed, and kept while it waits
+     - The chosen path's CRC-24C is zero and the job has no length error,
+       or only the CRC when ``CTRL`` bit 2 is set. Decided when the result
+       is formed, and kept while it waits
    * - 3:1
      - ``count``
      - Transmissions combined in this decode, 1 when decoded alone, 0 for an
@@ -199,7 +199,7 @@ Result status
      - The job opened or matched an entry, and bits 11:8 give it
    * - 11:8
      - ``entry``
-     - Entry number
+     - Entry number, 0 when bit 7 is clear
    * - 13:12
      - ``index``
      - Transmission index of the job, 0 when decoded alone
@@ -217,7 +217,8 @@ Registers
 The registers are on the AXI4-Lite port. Registers marked core are kept in
 the core domain and reset by ``core_rst_n`` only. An access to them, or to
 the soft-buffer window, while the core is in reset completes with SLVERR
-and read data 0. An access to an unmapped address, or a write to a
+and read data 0. An access under way when a core reset comes completes
+either that way or normally. An access to an unmapped address, or a write to a
 read-only one, completes with SLVERR and has no effect, and such a read
 returns 0. Unused register bits read 0. Writes honor ``axil_wstrb``.
 ``ID``, ``METAL_REV`` and ``SB_ENTRY`` are in the AXI domain and answer
@@ -244,13 +245,12 @@ while the core is in reset.
      - core
      - 0x1
      - Bit 0: combining enabled. When clear, every job is decoded alone and
-       the tracker is left unchanged. Bit 1 (``FLUSH``, from release 1.2):
-       write 1 to free every entry, as the specification's section Flush
-       defines; reads 0. Bit 2 (``LENERR_PASS``, from release 1.4, reset
-       0): when set, ``pass`` follows the CRC alone and ignores a length
-       error, as the specification's section Length-error pass defines; a
-       flush write of 3 or 2 clears it, so write 7 or 6 to keep it.
-       Release 1.3 ignores bit 2 and reads it as 0
+       the tracker is left unchanged. Bit 1 (``FLUSH``): write 1 to free
+       every entry, as the specification's section Flush defines. It reads
+       0. Bit 2 (``LENERR_PASS``, reset 0): when set, ``pass`` follows the
+       CRC alone and ignores a length error, as the specification's section
+       Length-error pass defines. A flush write of 3 or 2 clears it, so
+       write 7 or 6 to keep it
    * - 0x008
      - ``RV_SEQ``
      - RW
@@ -262,7 +262,10 @@ while the core is in reset.
      - RW
      - core
      - 552,960
-     - Bits 19:0: core_clk cycles per slot tick, 0 counts as 1
+     - Bits 19:0: core_clk cycles per slot tick, 0 counts as 1. A write
+       does not restart the count. The next tick comes when the cycles
+       since the last tick reach the new value, at once if they already
+       have
    * - 0x010
      - ``STATUS``
      - RO
@@ -276,13 +279,13 @@ while the core is in reset.
      - RO
      - core
      - 0
-     - Results returned, wrapping
+     - Results taken on the result port, wrapping
    * - 0x018
      - ``CRC_FAIL``
      - RO
      - core
      - 0
-     - Results with ``pass`` clear, wrapping
+     - Results taken with ``pass`` clear, wrapping
    * - 0x01C
      - ``RESTARTS``
      - RO
@@ -300,7 +303,8 @@ while the core is in reset.
      - RO
      - core
      - 0
-     - Bits 15:0 length errors, bits 31:16 descriptor errors, each wrapping
+     - Bits 15:0 results taken with the length-error bit, bits 31:16
+       results taken with the descriptor-error bit, each wrapping
    * - 0x040
      - ``SB_ENTRY``
      - RW
@@ -311,23 +315,25 @@ while the core is in reset.
      - ``METAL_REV``
      - RO
      - AXI
-     - 0
-     - Bits 7:0: metal revision of the layout (from release 1.3), 0 in
-       release 1.3 and 1 from release 1.4. A later change on the metal
-       layers alone can set any bit, so software reads it to tell such
-       layouts apart
+     - 0x01
+     - Bits 7:0: metal revision of the layout, 0x01 as built. A later
+       change on the metal layers alone can set any bit, so software reads
+       it to tell such layouts apart
    * - 0x800 to 0xBFC
      - ``SB_WINDOW``
      - RO
      - core
      -
      - Word w gives LLRs 4w to 4w + 3 of the selected entry's soft buffer,
-       LLR 4w + i in bits 8i + 7 to 8i
+       LLR 4w + i in bits 8i + 7 to 8i. A pass writes only the first N
+       LLRs of the entry, so LLRs N to 1,023 keep older data
+
+A result counts at the edge after its transfer.
 
 The block handles one AXI access at a time. When a write (address and data)
 and a read are both waiting, the write goes first. A register write takes
 effect before its write response, so a descriptor whose tracker decision
-comes after the response sees the new value. The flush (``CTRL`` bit 1, from release 1.2)
+comes after the response sees the new value. The flush (``CTRL`` bit 1)
 orders by descriptor acceptance instead, as the specification's section
 Flush defines.
 
@@ -340,7 +346,9 @@ Where requests meet
   as it is at the moment of the macro read, so its order against a pass on
   another macro is free.
 - An AXI reset cancels a window read that is waiting in the core, and its
-  data is never returned.
+  data is never returned. A core-register write whose address and data
+  were both taken before the AXI reset may or may not take effect, and gets
+  no response.
 - Descriptors and LLR beats meet only by their order, as stated above.
 - Result back-pressure stops the decoder, then the front end, then the
   ports. Nothing is dropped.

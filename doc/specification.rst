@@ -139,7 +139,7 @@ A codeword ends at the beat with ``llr_last``. When fewer than E LLRs have
 arrived by then, the missing ones count as 0. Beats after the E-th LLR and
 before ``llr_last`` are dropped, and lanes of the last expected beat beyond
 E are ignored. In both error cases the job is decoded alone, leaves its
-entry unchanged, and its result has the length-error bit set.
+entry and its soft buffer unchanged, and its result has the length-error bit set.
 
 Reservation tracker
 -------------------
@@ -165,7 +165,8 @@ The tracker decides a legal descriptor as follows.
    subchannel) are kept.
    If exactly one entry is left, it is the match. Otherwise the job is
    decoded alone and every entry stays as it is.
-4. A match takes the transmission index of the reservation that it hits.
+4. A match takes the transmission index of the reservation that it hits,
+   the first in field order when both of the entry's reservations are hit.
    It combines when the buffer is valid, N and A equal the buffer's, and E
    equals the buffer's or both values of E are at least N. Any other match
    restarts the buffer with this transmission and counts a restart.
@@ -196,23 +197,21 @@ commit, so a job with a length error counts in neither.
 
 A job decoded alone, for any reason, has index 0 and the RV at index 0, a
 combine count of 1, and no entry in its status. A length error makes the
-job decoded alone, whatever the tracker had decided, and from release 1.4
-clears its pass bit unless ``CTRL`` bit 2 is set (section Length-error pass
-(from release 1.4)). The result of an illegal descriptor has only the
+job decoded alone, whatever the tracker had decided, and clears its pass
+bit unless ``CTRL`` bit 2 is set (section Length-error pass). The result of an illegal descriptor has only the
 descriptor-error bit in its status, and counts in ``DECODED`` and, because
 its pass bit is clear, in ``CRC_FAIL``.
 
-Flush (from release 1.2)
-------------------------
+Flush
+-----
 
-Release 1.2 adds a flush. When the sidelink timing jumps (a new
+When the sidelink timing jumps (a new
 synchronization reference or a new resource pool), every open entry's
 reservations name slots of the old timing. A write to ``CTRL`` with byte 0
 strobed and bit 1 (``FLUSH``) set frees all 16 entries while traffic goes
 on; jobs in flight, queued descriptors, codewords and results are kept. Bit
 0 is written by the same write as before, so the controller writes 3 to
 flush with combining enabled and 2 to flush with it disabled. Bit 1 reads 0.
-Release 1.1 ignores bit 1.
 
 The flush takes effect at the core_clk edge that ends the core's execute
 cycle of the write, the edge at which bit 0 of the same write takes effect.
@@ -285,36 +284,31 @@ reads when the flush comes. The cases:
 Ticks that wait while a decision reads the table are applied afterwards as
 before; they find no open entry left from before the flush.
 
-Metal revision (from release 1.3)
----------------------------------
+Metal revision
+--------------
 
-``METAL_REV`` gives the metal revision of the layout in bits 7:0. It is 0
-in release 1.3, and a later change on the metal layers alone can set any of
-its bits without new base layers. Each bit is driven by a tie cell of its
+``METAL_REV`` gives the metal revision of the layout in bits 7:0. It reads
+1 as built (bit 0 from a high tie cell, bits 7:1 from low ones), and a
+later change on the metal layers alone can set any of its bits without new
+base layers. Each bit is driven by a tie cell of its
 own, and a tie cell of the other polarity stands beside it with its output
 open, so that such a change only moves the bit's wire from one to the
 other. The register is in the AXI domain and answers while the core is in
 reset, as ``ID`` does. ``ID`` keeps its value in every revision.
 
-Release 1.4 reads 1: its bit 0 is driven by the high tie cell beside the
-low one, and bits 7:1 stay 0 (section Length-error pass (from release
-1.4)).
-
-Length-error pass (from release 1.4)
-------------------------------------
+Length-error pass
+-----------------
 
 The L1 controller takes a result's payload when ``pass`` is set, and reads
 the other status bits only for statistics. A codeword with a length error
 (it ended early and the missing LLRs counted as 0, or late and the extra
-beats were dropped) can still decode with a zero CRC, and in release 1.3 its
-payload then reached the MAC although the demapper and the descriptor
-disagree on the codeword. Release 1.4 is made on the metal layers of
-release 1.3 alone, with its spare cells, and changes the pass bit:
+beats were dropped) can still decode with a zero CRC, and its payload must
+not reach the MAC, because the demapper and the descriptor disagree on the
+codeword:
 
 1. ``pass`` (result status bit 0) is set when the chosen path's CRC-24C is
    zero and the job has no length error. While ``CTRL`` bit 2
-   (``LENERR_PASS``) is set, ``pass`` follows the CRC alone, as in release
-   1.3.
+   (``LENERR_PASS``) is set, ``pass`` follows the CRC alone.
 2. ``pass`` is decided once, at the core_clk edge at which the output unit
    forms the result: the edge that ends the path scan and loads the result's
    status. Bit 2 counts as it stands at that edge. A result already formed
@@ -324,46 +318,34 @@ release 1.3 alone, with its spare cells, and changes the pass bit:
    is formed too, and waits in the output unit with the pass of that edge.
    A write of bit 2 therefore changes the pass of the jobs whose scan ends
    after the write has taken effect, and of no result formed before.
-3. A result with ``pass`` clear counts in ``CRC_FAIL``, as before. Its
-   payload, its other status bits (the length-error bit among them) and
-   every other counter are unchanged, and so are the results of illegal
-   descriptors, whose pass is clear as before.
+3. A result with ``pass`` clear counts in ``CRC_FAIL``. Its payload, its
+   other status bits (the length-error bit among them) and every other
+   counter do not depend on bit 2, and the result of an illegal descriptor
+   has its pass clear.
 4. Bit 2 is a core register bit: RW, reset to 0 by ``core_rst_n`` only, and
    written by a ``CTRL`` write with byte 0 strobed, at the same edge as bits
    0 and 1. An AXI reset alone leaves it as it was. A write without byte 0
    strobed leaves bits 2 to 0 as they were.
 5. Every ``CTRL`` write with byte 0 strobed writes bit 2. The flush write of
-   section Flush (from release 1.2), 3 or 2, therefore clears it: software
-   that keeps bit 2 set writes 7 to flush with combining enabled and 6 with
-   it disabled. Software of release 1.3, which writes 1 or 3, leaves bit 2
-   clear and gets the new rule.
-6. ``METAL_REV`` reads 1. ``ID`` is unchanged.
-
-Release 1.3 takes ``pass`` from the CRC alone, ignores a write of bit 2, and
-reads it as 0; ``METAL_REV`` reads 0 there. Software tells the two apart by
-``METAL_REV``.
+   section Flush, 3 or 2, therefore clears it, so software that keeps bit 2
+   set writes 7 to flush with combining enabled and 6 with it disabled.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Release 1.3
-     - Release 1.4, bit 2 clear
-     - Release 1.4, bit 2 set
+     - Bit 2 clear
+     - Bit 2 set
    * - No length error, CRC zero
      - pass set
      - pass set
-     - pass set
    * - Length error (early or late), CRC zero
-     - pass set
      - pass clear, counts in ``CRC_FAIL``
      - pass set
    * - CRC not zero
      - pass clear
      - pass clear
-     - pass clear
    * - Illegal descriptor
-     - pass clear
      - pass clear
      - pass clear
 
@@ -436,9 +418,8 @@ metric among those whose remainder is zero, with ties to the lowest path
 number, and the CRC check passes. When no path passes, the path with the
 lowest metric is chosen, ties to the lowest number, and the CRC check
 fails. The payload is the chosen path's first A information bits. The pass
-flag of the result is the CRC check in release 1.3; from release 1.4 a
-length error clears it too, unless ``CTRL`` bit 2 is set (section
-Length-error pass (from release 1.4)).
+flag of the result is the CRC check, and a length error clears it too
+unless ``CTRL`` bit 2 is set (section Length-error pass).
 
 Schedule
 ~~~~~~~~
@@ -548,9 +529,12 @@ so neither side depends on the phase of the other.
 Each domain has its own synchronous active-low reset, ``core_rst_n`` and
 ``axi_rst_n``. Each is registered once at its pin, and the domain's logic is
 reset from that copy. The ready and valid flip-flops of the domain's ports
-are cleared from the pin itself, so a port stops accepting at the first edge
-that samples the reset and accepts again at the first edge after the logic
-leaves reset.
+are cleared from the pin and from the copy, so a port stops accepting at the
+first edge that samples the reset and accepts again at the first edge after
+the logic leaves reset. A descriptor or LLR beat taken at the first edge
+that samples the core reset, and an AXI request taken at the first edge
+that samples the AXI reset, belong to the traffic that the reset discards.
+Either reset may last a single cycle of its clock.
 
 A core reset alone discards every job in flight, every entry and every
 queued descriptor, and returns the core registers to their defaults. The
