@@ -165,7 +165,7 @@ clock-skew: $(BUILD)/cts.odb
 # Routing, with timing repair on the global routes
 .PHONY: route eco final picture-routed views check-route check-route-bad final-checks signoff
 $(BUILD)/routed.stamp: $(BUILD)/cts.odb FORCE
-	$(call refresh_stamp,$< flow/route.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS) $(FAST_LIBS))
+	$(call refresh_stamp,$< flow/route.tcl flow/trunk.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS) $(FAST_LIBS))
 
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(call run_stage,route)
@@ -175,7 +175,7 @@ route: $(BUILD)/routed.odb
 # The stage repairs only what misses after extraction, and otherwise passes
 # the routed database on unchanged.
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call refresh_stamp,$< flow/eco.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS) $(FAST_LIBS))
+	$(call refresh_stamp,$< flow/eco.tcl flow/trunk.tcl $(FLOW_LIBRARY) $(FUNC_SDC),$(TOOL_VERSIONS) $(FAST_LIBS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run_stage,eco)

@@ -169,6 +169,13 @@ set route_trunk_rounds 4
 
 set eco_rounds 3
 
+# Clear the trunks in the ECO
+# A trunk net that the route stage's rounds left below M6 is routed again
+# with its neighbours from the first round and a wider reach, because the
+# track over its pin is then still taken by a signal net.
+set eco_trunk_reach 0.6
+set eco_trunk_rounds 3
+
 # Slew limit of the ECO
 # On a delay cell's output the sign-off's extraction read a slew of
 # 323.3 ps at SS where the flow read 317.8 ps on the same wires, 1.7% more,

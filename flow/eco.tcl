@@ -1,6 +1,7 @@
 # Timing ECO of scid
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 load_clocked_stage routed 1
 set_max_transition $eco_max_slew [current_design]
@@ -107,9 +108,24 @@ while {$rounds < $eco_rounds && $gain > 0.5 && ([setup_missed] || [hold_missed] 
   set gain [expr {[hold_missed] || [limits_missed] ? 1.0 : [worst_slack -max -corner slow] - $start_slack}]
 }
 
+# Clear the clock trunks of wire below M6
+# The rounds above can move signal wires onto the tracks over trunk pins,
+# so the trunks are cleared after them.
+set trunk_calls [route_trunks_again [trunk_net_names] $route_trunk_landing $eco_trunk_reach $eco_trunk_rounds 0 1 eco \
+  $report_dir/eco_drc.rpt]
+if {$trunk_calls > 0} {
+  if {[rule_violations $report_dir/eco_drc.rpt] > 0} {
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  }
+  puts "eco: [rule_violations $report_dir/eco_drc.rpt] rule violations after the trunk rounds"
+  save_stage eco
+  extract_routes $build_dir/eco.spef
+  report_stage_timing eco_trunks
+}
+
 # Pass the routed database on unchanged when nothing misses
 # It is copied, because the database in the session has been extracted.
-if {$rounds == 0} {
+if {$rounds == 0 && $trunk_calls == 0} {
   file copy -force $build_dir/routed.odb $build_dir/eco.odb
   file copy -force $build_dir/routed.def $build_dir/eco.def
   puts "eco: nothing to repair, the routed database goes on unchanged"
