@@ -389,8 +389,9 @@ class Case:
         for model in self.blocks.values():
             model.hold_core_reset(True)
 
-    def core_release(self, offered=True):
-        self.emit(OP_CORE_RELEASE, a=int(offered))
+    def core_release(self, offered=True, at_once=False):
+        """Release core_rst_n; at_once ends a reset of hold 0 after one sampled edge."""
+        self.emit(OP_CORE_RELEASE, a=int(offered) | int(at_once) << 1)
         for model in self.blocks.values():
             model.hold_core_reset(False)
 
@@ -1553,6 +1554,7 @@ def case_core_reset(case):
     case.wait_results()
     case.read(block.ADDRESS_DECODED)
     core_reset_length_pass(case)
+    core_reset_one_cycle(case)
     case.end()
 
 
@@ -1595,6 +1597,55 @@ def core_reset_length_pass(case):
     case.read(block.ADDRESS_DECODED)
     case.read(block.ADDRESS_ERRORS)
     case.write(block.ADDRESS_CTRL, CTRL_ENABLE)
+
+
+# A codeword queued on the idle block after a waiting AXI read has its first beat
+# taken 37 edges later on the RTL, and N = 1,024 takes its first 128 beats one a
+# cycle, so this wait puts the reset at about beat 80
+MID_CODEWORD_WAIT = 116
+
+
+def core_reset_one_cycle(case):
+    """Core resets that one edge samples, with results held back and in mid-codeword."""
+    a = 64
+    e = 3000
+    if code.code_params(e, a)[1:4:2] != (1024, code.MODE_REPEAT):
+        raise ScenarioError("core_reset: the mid-codeword step needs N = 1,024 with repetition")
+
+    # Reset while the first beats are taken one a cycle, the next codeword offered at once
+    case.note("1-cycle beat")
+    case.sync()
+    case.transmit(TransportBlock(case, a), 20, 6, e, amplitude=3, sigma=6)
+    case.wait_cycles(MID_CODEWORD_WAIT)
+    case.core_reset(hold=0)
+    word, beats = case.transmission(TransportBlock(case, a), 21, 6, e, amplitude=3, sigma=6)
+    following = case.offer(word, beats, gap=300)
+    case.core_release(offered=False, at_once=True)
+    case.decide(following)
+    case.conclude(following, expect={"count": 1, "entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_DECODED)
+    case.read(block.ADDRESS_ERRORS)
+
+    # One result on the port, one in the held slot and one in the output unit
+    case.note("1-cycle held")
+    case.res_ready(0)
+    dropped = []
+    for slot in range(3):
+        case.transmit(TransportBlock(case, 8, rv_pos=4), slot, 6, 200, expect={"count": 1, "entry_valid": 0})
+        dropped.append({size: results[-1] for size, results in case.results.items()})
+    case.wait_cycles(8000)
+
+    # Raise res_ready with the reset, so that it is high from the first edge after it
+    case.res_ready(ALWAYS)
+    case.core_reset(hold=0)
+    case.core_release(offered=False, at_once=True)
+    case.transmit(TransportBlock(case, 8, rv_pos=4), 3, 6, 200, expect={"count": 1})
+    for size, results in case.results.items():
+        if any(results[-1] == old[size] for old in dropped):
+            raise ScenarioError("core_reset: the first result after the reset equals a dropped one")
+    case.wait_results()
+    case.read(block.ADDRESS_DECODED)
 
 
 def case_axi_reset(case):
