@@ -396,7 +396,7 @@ class Case:
             model.hold_core_reset(False)
 
     def axi_reset(self, hold=4, first_read=None):
-        """Assert axi_rst_n alone; first_read is offered through the reset."""
+        """Assert axi_rst_n alone for hold + 1 AXI cycles, or hold + 3 with first_read offered through it."""
         for model in self.blocks.values():
             model.reset_axi()
         self.emit(OP_AXI_RESET, a=hold | int(first_read is not None) << 23)
@@ -1716,6 +1716,7 @@ def case_axi_reset(case):
     case.read(block.ADDRESS_STATUS)
     case.read_counters()
     axi_reset_length_pass(case)
+    axi_reset_one_cycle(case)
     case.end()
 
 
@@ -1764,6 +1765,46 @@ def axi_reset_length_pass(case):
     case.read(block.ADDRESS_CTRL)
     case.read_counters()
     case.write(block.ADDRESS_CTRL, CTRL_ENABLE)
+
+
+def axi_reset_one_cycle(case):
+    """AXI resets that one edge samples, each after an odd number of core accesses."""
+    a = 64
+
+    # One window read through a reset in mid-traffic, then a core read at once after a reset of one cycle
+    case.note("1-cycle read")
+    case.write(block.ADDRESS_SLOT_LEN, 12345)
+    alone = case.offer(*case.transmission(TransportBlock(case, a), 40, 8, 8192, amplitude=3, sigma=6))
+    case.decide(alone)
+    case.wait_codeword(case.sent + 1)
+    case.axi_reset(hold=2, first_read=lambda: case.read(window_address(9)))
+    case.wait_cycles(200)
+    case.axi_reset(hold=0)
+    case.read(block.ADDRESS_SLOT_LEN)
+    case.read(block.ADDRESS_CTRL)
+    case.conclude(alone, expect={"count": 1, "entry_valid": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.read_counters()
+
+    # After both resets the flush is the only core access, so the request toggle stands at 1
+    case.note("1-cycle CTRL")
+    case.core_reset(hold=6)
+    case.core_release(offered=False)
+    case.axi_reset(hold=2)
+    case.write(block.ADDRESS_CTRL, CTRL_ENABLE | CTRL_FLUSH)
+    tb = TransportBlock(case, a, rv_pos=5)
+    e = 1200
+    case.transmit(tb, 10, 7, e, index=0, initial=True, resv1=(2, 7), amplitude=3, sigma=6,
+                  expect={"count": 1, "entry_valid": 1, "entry": 0})
+    case.wait_results()
+    case.wait_cycles(100)
+
+    # Nothing follows the reset on the AXI port, and the retransmission still finds its entry
+    case.axi_reset(hold=0)
+    case.transmit(tb, 12, 7, e, index=1, amplitude=3, sigma=6,
+                  expect={"count": 2, "entry_valid": 1, "entry": 0, "index": 1, "rv": 2})
+    case.wait_results()
 
 
 def full_scale_codeword(case, random, a, e, chance):
