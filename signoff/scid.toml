@@ -162,3 +162,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/metal_rev_zero.patch"
 fails = "bench"
+
+# Reset bugs that only a reset of one cycle shows
+[[fault]]
+patch = "tests/faults/answer_toggle_axi_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/res_valid_from_pin.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/llr_ready_from_pin.patch"
+fails = "bench"
