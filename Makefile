@@ -212,7 +212,8 @@ picture-routed: $(FINAL)/$(TOP).gds
 
 # Hand-off views
 # Each corner's timing model and SPEF come from a session of their own, and
-# the model reads the functional constraints without their driving cells.
+# the model reads the functional constraints with their derates but without
+# their driving cells.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \

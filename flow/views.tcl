@@ -47,14 +47,12 @@ puts "views: $empty nets without metal written as empty D_NETs"
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+puts [format "views: setup WNS %.1f ps, hold WNS %.1f ps with the derates" [worst_slack -max] [worst_slack -min]]
 
-# Drop the on-chip variation derates
-# The model took them into its setup and hold checks but not into its
-# clock-to-output arcs, and the chip derates the model's arcs again as it
-# does every cell's, so the model is written without them.
-unset_timing_derate
-puts [format "views: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
-
-# Write the timing model
+# Write the timing model with the derates loaded
+# The writer takes the derates into the check arcs (setup, hold, pulse
+# width, period) and leaves the clock-to-output and clock tree arcs as
+# they are without them. A chip's cell derate moves only those delay arcs,
+# so the checks must carry the block's own derates.
 write_timing_model -library_name scid_$corner -cell_name scid $view_dir/scid_$corner.lib
 puts "views: wrote scid_$corner.lib and scid_$corner.spef"
