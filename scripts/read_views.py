@@ -14,6 +14,11 @@ CHECK = "read_views"
 CORNERS = ("SS", "TT", "FF")
 SCRIPT = pathlib.Path(__file__).resolve().parent / "read_views.tcl"
 
+SECTIONS = ("gds", "lef", "netlist", "models")
+
+# Largest difference between model and block at a sampled port, in ps
+TOLERANCE = 1.0
+
 # One input and one output of each interface, with the clock of its budget
 PORTS = [
     ("llr_data[0]", "core_clk"),
@@ -108,8 +113,33 @@ def port_timing(lines):
     return ports
 
 
+def compare_ports(corner, ports, model, block):
+    """Print each sampled port of the model beside the block and count the figures out of tolerance"""
+    mismatches = 0
+    for port, _ in ports:
+        if model.get(port) is None or block.get(port) is None:
+            print(f"FAIL: {corner} {port}: no timed path in the {'model' if model.get(port) is None else 'block'}",
+                  flush=True)
+            mismatches += 1
+            continue
+        clock_name, direction, *model_figures = model[port]
+        block_figures = block[port][2:]
+        if direction == "input":
+            names = ("setup", "hold")
+        else:
+            names = ("max clock to output", "min clock to output")
+        for name, model_value, block_value in zip(names, model_figures, block_figures):
+            difference = model_value - block_value
+            verdict = "PASS" if abs(difference) <= TOLERANCE else "FAIL"
+            mismatches += verdict == "FAIL"
+            print(f"{verdict}: {corner} {port} ({clock_name} {direction}) {name} {model_value:.1f} ps in the model, "
+                  f"{block_value:.1f} ps in the block ({difference:+.1f})", flush=True)
+    return mismatches
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Read every hand-off view back in a fresh session and print what it shows.")
+    parser = argparse.ArgumentParser(description="Read every hand-off view back in a fresh session, and hold each timing model "
+                                     "to the routed block timed with its derates.")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--design", required=True, help="routed design (.odb or .def) for the block's own timing")
     parser.add_argument("--work", required=True, help="folder for logs and the wrapper netlist")
@@ -117,8 +147,13 @@ def main():
                         help="SS libraries of the kit and the macros; _SS_ in a name gives the other corners "
                              "(default: CHECK_LIBS or FLOW_LIBS)")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), help="corners of the timing models")
+    parser.add_argument("--ports", nargs="+", metavar="PORT:CLOCK",
+                        default=[f"{port}:{clock}" for port, clock in PORTS],
+                        help="sampled ports of the models, each with the clock of its budget")
+    parser.add_argument("--only", nargs="+", choices=SECTIONS, default=list(SECTIONS), help="views to read")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     arguments = parser.parse_args()
+    ports = [tuple(entry.rsplit(":", 1)) for entry in arguments.ports]
 
     views = pathlib.Path(arguments.views).resolve()
     work = pathlib.Path(arguments.work).resolve()
@@ -126,80 +161,74 @@ def main():
     if not arguments.libs:
         print(f"FAIL: {CHECK} cannot run: no libraries given", flush=True)
         return 2
-    failed = []
+    unread = []
+    mismatches = 0
     common = {"VIEW_DIR": str(views), "VIEW_WORK": str(work)}
 
     # GDS in KLayout
-    note(f"reading {views / 'scid.gds'}")
-    try:
-        read_gds(views / "scid.gds")
-    except (InputError, RuntimeError, ImportError) as error:
-        print(f"FAIL: scid.gds: {error}", flush=True)
-        failed.append("scid.gds")
+    if "gds" in arguments.only:
+        note(f"reading {views / 'scid.gds'}")
+        try:
+            read_gds(views / "scid.gds")
+        except (InputError, RuntimeError, ImportError) as error:
+            print(f"FAIL: scid.gds: {error}", flush=True)
+            unread.append("scid.gds")
 
     # Abstract in the router
-    try:
-        run_layout("lef", common, work, "lef", arguments.timeout)
-    except InputError as error:
-        print(f"FAIL: scid.lef: {error}", flush=True)
-        failed.append("scid.lef")
+    if "lef" in arguments.only:
+        try:
+            run_layout("lef", common, work, "lef", arguments.timeout)
+        except InputError as error:
+            print(f"FAIL: scid.lef: {error}", flush=True)
+            unread.append("scid.lef")
 
     # Netlist, constraints and parasitics in a timing session
     slow_libs = " ".join(arguments.libs)
-    for mode in ("func", "shift"):
+    for mode in ("func", "shift") if "netlist" in arguments.only else ():
         try:
             run_layout("netlist", dict(common, VIEW_LIBS=slow_libs, VIEW_MODE=mode), work, f"netlist_{mode}",
                        arguments.timeout)
         except InputError as error:
             print(f"FAIL: scid.v with scid_{mode}.sdc: {error}", flush=True)
-            failed.append(f"scid.v, scid_{mode}.sdc")
+            unread.append(f"scid.v, scid_{mode}.sdc")
 
-    # Timing models against the block's own timing
-    wrapper = work / "scid_chip.v"
-    try:
-        count = write_wrapper(views / "scid.v", wrapper)
-        note(f"wrote {wrapper} with {count} ports")
-    except (InputError, OSError) as error:
-        print(f"FAIL: cannot write the model's wrapper: {error}", flush=True)
-        return 1
-    port_list = " ".join(f"{port}:{clock}" for port, clock in PORTS)
-    for corner in arguments.corners:
-        libs = " ".join(lib.replace("_SS_", f"_{corner}_") for lib in arguments.libs)
-        settings = dict(common, VIEW_CORNER=corner, VIEW_PORTS=port_list)
+    # Timing models against the block timed with its derates
+    if "models" in arguments.only:
+        wrapper = work / "scid_chip.v"
         try:
-            model = port_timing(run_layout("model", dict(settings, VIEW_WRAPPER=str(wrapper)), work,
-                                           f"model_{corner}", arguments.timeout))
-        except InputError as error:
-            print(f"FAIL: scid_{corner}.lib: {error}", flush=True)
-            failed.append(f"scid_{corner}.lib")
-            continue
-        try:
-            block = port_timing(run_layout("block", dict(settings, VIEW_DESIGN=arguments.design, VIEW_LIBS=libs),
-                                           work, f"block_{corner}", arguments.timeout))
-        except InputError as error:
-            print(f"FAIL: scid_{corner}.spef or the routed design: {error}", flush=True)
-            failed.append(f"scid_{corner}.spef")
-            continue
-        for port, clock in PORTS:
-            if model.get(port) is None or block.get(port) is None:
-                note(f"{corner} {port}: no timed path in the {'model' if model.get(port) is None else 'block'}")
+            count = write_wrapper(views / "scid.v", wrapper)
+            note(f"wrote {wrapper} with {count} ports")
+        except (InputError, OSError) as error:
+            print(f"FAIL: {CHECK} cannot run: cannot write the model's wrapper: {error}", flush=True)
+            return 2
+        port_list = " ".join(f"{port}:{clock}" for port, clock in ports)
+        for corner in arguments.corners:
+            libs = " ".join(lib.replace("_SS_", f"_{corner}_") for lib in arguments.libs)
+            settings = dict(common, VIEW_CORNER=corner, VIEW_PORTS=port_list)
+            try:
+                model = port_timing(run_layout("model", dict(settings, VIEW_WRAPPER=str(wrapper)), work,
+                                               f"model_{corner}", arguments.timeout))
+            except InputError as error:
+                print(f"FAIL: scid_{corner}.lib: {error}", flush=True)
+                unread.append(f"scid_{corner}.lib")
                 continue
-            clock_name, direction, model_late, model_early = model[port]
-            block_late, block_early = block[port][2:]
-            if direction == "input":
-                names = ("setup", "hold")
-            else:
-                names = ("max clock to output", "min clock to output")
-            note(f"{corner} {port} ({clock_name} {direction}): "
-                 f"{names[0]} {model_late:.1f} ps in the model, {block_late:.1f} ps in the block "
-                 f"({model_late - block_late:+.1f}), "
-                 f"{names[1]} {model_early:.1f} ps in the model, {block_early:.1f} ps in the block "
-                 f"({model_early - block_early:+.1f})")
+            try:
+                block = port_timing(run_layout("block", dict(settings, VIEW_DESIGN=arguments.design, VIEW_LIBS=libs),
+                                               work, f"block_{corner}", arguments.timeout))
+            except InputError as error:
+                print(f"FAIL: scid_{corner}.spef or the routed design: {error}", flush=True)
+                unread.append(f"scid_{corner}.spef")
+                continue
+            mismatches += compare_ports(corner, ports, model, block)
 
-    if failed:
-        note(f"{len(failed)} views could not be read: {', '.join(failed)}")
+    if unread:
+        note(f"{len(unread)} views could not be read: {', '.join(unread)}")
+        return 2
+    if mismatches:
+        note(f"{mismatches} model figures differ from the block by more than {TOLERANCE} ps")
         return 1
-    note("every view was read")
+    note("every view was read" + (f", and every model figure is within {TOLERANCE} ps of the block"
+                                  if "models" in arguments.only else ""))
     return 0
 
 

@@ -26,16 +26,19 @@ proc read_libs {libs} {
   }
 }
 
-# Read the clocks, uncertainties and case analysis of the model constraints
-# Port delays, loads and derates are left out, as the timing model leaves
-# them out, and each port gets a delay of 0 below. Both sessions propagate
-# the clocks. With ideal clocks the model's arcs would be shifted by its
-# clock tree path, as a chip before its own clock tree sees them.
+# Read the clocks, uncertainties, case analysis and derates of the model constraints
+# Port delays and loads are left out, as the timing model leaves them out,
+# and each port gets a delay of 0 below. Both sessions propagate the
+# clocks. With ideal clocks the model's arcs would be shifted by its clock
+# tree path, as a chip before its own clock tree sees them. In the model
+# session the derates stand for the chip's own, which the chip applies to
+# the model as to any cell. The SRAM lines match no library cell there and
+# are dropped with a warning.
 proc read_clocks {sdc} {
   set input [open $sdc r]
   set kept 0
   foreach line [split [read $input] "\n"] {
-    if {[regexp {^\s*(set_units|create_clock|set_clock_uncertainty|set_case_analysis)\s} $line]} {
+    if {[regexp {^\s*(set_units|create_clock|set_clock_uncertainty|set_case_analysis|set_timing_derate)\s} $line]} {
       uplevel #0 $line
       incr kept
     }
@@ -44,7 +47,7 @@ proc read_clocks {sdc} {
     }
   }
   close $input
-  note "$kept clock and mode lines of $sdc"
+  note "$kept clock, mode and derate lines of $sdc"
 }
 
 # Print the timing of each sampled port at zero port delay

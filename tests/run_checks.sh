@@ -63,6 +63,7 @@ mkdir -p "$generated"
 python3 $cases/make_clock_skew_case.py "$generated"
 python3 $cases/make_scan_cases.py "$generated"
 python3 $cases/make_spare_cells_case.py "$generated"
+python3 $cases/make_views_case.py "$generated"
 for path in "$generated"/*; do
   runs=$((runs + 1))
   if cmp -s "$path" "$cases/$(basename "$path")"; then
@@ -94,6 +95,27 @@ expect hold_buffers_not_def 2 '^FAIL: hold_buffers cannot run: reading [^ ]*cloc
   env CHECK_DEF=$cases/clock_skew_bad.sdc CHECK_STAGE_DEFS="cts $cases/clock_skew_bad.def" $layout scripts/hold_buffers.tcl
 expect hold_buffers_stage_not_def 2 '^FAIL: hold_buffers cannot run: stage DEF [^ ]*outline_bad\.v has no COMPONENTS section' \
   env CHECK_DEF=$cases/clock_skew_bad.def CHECK_STAGE_DEFS="cts $cases/outline_bad.v" $layout scripts/hold_buffers.tcl
+
+# Timing models against the block
+# The case's models are written here, one with the derates loaded as the
+# hand-off views are and one after they were removed, and the read-back
+# must pass the first and fail the second on its input checks.
+views_case="$work/views_case"
+rm -rf "$views_case"
+for kind in good bad; do
+  mkdir -p "$views_case/$kind"
+  cp $cases/views_case.v "$views_case/$kind/scid.v"
+  cp $cases/views_case.spef "$views_case/$kind/scid_SS.spef"
+  cp $cases/views_case.sdc "$views_case/$kind/model.sdc"
+done
+CASE_MODEL_DIR=$views_case $layout $cases/views_case_models.tcl > "$views_case/models.log" 2>&1
+read_views_case() {
+  python3 scripts/read_views.py --views "$views_case/$1" --design $cases/views_case.def --work "$views_case/$1/work" \
+    --only models --corners SS --ports 'llr_data[0]:core_clk' 'llr_ready:core_clk'
+}
+expect read_views_good 0 '^read_views: every view was read, and every model figure is within 1\.0 ps' read_views_case good
+expect read_views_no_derates 1 '^FAIL: SS llr_data\[0\] \(core_clk input\) setup -4[0-9]\.[0-9] ps in the model, -2[0-9]\.[0-9] ps in the block' \
+  read_views_case bad
 
 # Netlist and DEF checks
 # ECO patch
