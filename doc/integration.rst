@@ -331,8 +331,20 @@ The strips of the abstract between the corridors carry ``DESIGNRULEWIDTH
 0.032``, so your router keeps only the minimum spacing to them and can use
 every reserved track across the block. The corridors are fixed in the
 abstract, so you must place the block with its origin on the grid that
-`Reserved tracks`_ gives. The models add no derate of their own, and you
-apply the chip's derates to their arcs as to any cell's.
+`Reserved tracks`_ gives.
+
+Each timing model is written with the block's on-chip variation derates
+loaded (5% on cells and wires, 10% on the SRAM macros). Its check arcs,
+which are the setup and hold times of the inputs and the minimum period and
+pulse width of the clock pins, hold the block's derated timing, as its own
+sign-off reads it. Its delay arcs, which are the clock-to-output delays and
+the clock tree paths, hold the timing without derates. No output is driven
+from an SRAM macro without a register between, so no delay arc holds a
+macro delay. You apply the chip's cell derates to the block's instance as
+to any cell's. They scale the delay arcs and leave the check arcs as
+written, so every arc carries the derates once. Never give the instance a
+derate of its checks (``-cell_check``), because the block's are already in
+them and a factor on a negative setup time moves it the wrong way.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +369,9 @@ apply the chip's derates to their arcs as to any cell's.
      - ``scid_SS.lib``, ``scid_TT.lib``, ``scid_FF.lib``
      - Port arcs at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), each written in a session of its own
-     - The functional constraints without ``set_driving_cell`` and without
-       derates, and the typical-only SRAM views, so every arc through a
-       macro is an estimate
+     - The functional constraints with their derates and without
+       ``set_driving_cell``, and the typical-only SRAM views, so every arc
+       through a macro is an estimate
    * - Netlist
      - ``scid.v``
      - Final netlist without fill and tap cells
@@ -639,10 +651,12 @@ the centre of each pin.
      - 78826a7
    * - Hand-off views
      - Every view listed under `Hand-off views`_, read back in fresh
-       sessions, with the timing models within 0.5 ps of the block at
-       every sampled port and corner
-     - ``runs/release_1_3.rst``, section Views
-     - 78826a7
+       sessions, with the timing models, derated as a chip derates a
+       cell, within 0.6 ps of the block timed with its derates at every
+       sampled port and corner
+     - ``runs/views.rst``, section Derates in the models, corrected, on
+       the final layout of ca0335a
+     - 4e50ff5
    * - Reserved tracks over the abstract
      - 667 of 667 M6 and 934 of 934 M7 reserved tracks free and no other,
        three chip nets routed across with 0 violations

@@ -621,17 +621,20 @@ model's constraints leave out ``set_driving_cell``, because the model
 would count the port driver into every arc. The kit has one set of
 extraction rules, so the three SPEF files are the same extraction, written
 once per corner for the tools that expect one file each. The written SDC
-files need no helper script. The models are written without the derates
-of the constraints, because the chip derates their arcs as it does every
-cell's. The timing models and the SPEF rest on the typical-only SRAM
-views, so their figures are estimates.
+files need no helper script. The models are written with the derates of
+the constraints loaded. The writer takes them into the check arcs and
+leaves the clock-to-output and clock tree arcs without them, and the chip
+derates those as it does every cell's (the integration notes, section
+Hand-off views). The timing models and the SPEF rest on the typical-only
+SRAM views, so their figures are estimates.
 
-On the final layout (commit 71856b4) ``make views-readback`` read every
-view, and the models matched the block within 0.5 ps at every sampled
-port and corner (Hand-off views read back, ``runs/views.rst``). ``make
-abstract-route`` found all 667 M6 and 934 M7 reserved tracks free over the
-abstract and no other, and routed three chip nets across it with no
-violation (LEF abstract across the reserved tracks,
+On the final layout of ca0335a ``make views-readback`` read every view,
+and the models, with the derates of the constraints applied as a chip
+applies its own, matched the block timed with its derates within 0.6 ps at
+every sampled port and corner (Hand-off views read back,
+``runs/views.rst``). ``make abstract-route`` found all 667 M6 and 934 M7
+reserved tracks free over the abstract and no other, and routed three chip
+nets across it with no violation (LEF abstract across the reserved tracks,
 ``runs/abstract.rst``).
 
 Constraints
