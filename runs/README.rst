@@ -299,3 +299,12 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,137 um2 of cells
+   * - ``views.rst``, section Derates in the models, corrected
+     - ca0335a, views of 86acb09 read back by 4e50ff5
+     - Final and views, read-back passed, DFM trunk check failed
+     - +74.7 ps
+     - 0 ps
+     - +5.4 ps
+     - Not read
+     - 0
+     - Not read

@@ -5,11 +5,13 @@ Hand-off views read back
 fresh session of the tool that a chip team would use and prints what it
 finds. The GDS is read by KLayout, the abstract, netlist, constraints,
 parasitics and timing models by the router's timing engine. A view that
-cannot be read makes the script end with exit code 1. It is a record of the
-views, not a check with targets.
+cannot be read makes the script end with exit code 2. Each timing model
+must also match the block timed with its derates within 1.0 ps at every
+sampled port, or the script ends with exit code 1. Until the section
+`Derates in the models, corrected`_ the script judged no model and only
+printed the figures below.
 
-The current views are those of release 1.1, under `Views of release
-1.1`_. The table below is of release 1.0, whose final layout was built
+The table below is of release 1.0, whose final layout was built
 from a clean checkout of commit ac7e23d (RTL of d4519dd) with ``make
 signoff``, and ``make views-readback`` read them with exit code 0. The first read-back,
 on the layout of RTL 49cc79c with the denser supply stack grid, is kept
@@ -194,7 +196,8 @@ derates of the constraints reproduced the model's input checks
 (``llr_data[0]``: -91.6 against -91.7 ps setup, 231.1 against 231.1 ps
 hold), so the model had taken the 5% derate into its checks only. The chip
 applies its own derates to the model's arcs, as to any cell's, so
-``flow/views.tcl`` removes them before it writes the models.
+``flow/views.tcl`` removes them before it writes the models. That
+conclusion was wrong, and `Derates in the models, corrected`_ gives why.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +252,260 @@ changed against the table above:
      - Within 0.5 ps of the routed block at every sampled port and corner
 
 The 112 unannotated drivers were not looked into in this run.
+
+Derates in the models, corrected
+--------------------------------
+
+Removing the derates before the models were written (section `Derates in
+the models`_) took the block's on-chip variation out of every input check
+that the chip reads. A chip's cell derate scales delay arcs and leaves
+check arcs alone, as it leaves a flip-flop's library setup time, so the
+chip timed every input with the block's timing without derates. A derate
+of the check itself would not mend it either, because a factor of 1.05 on
+a negative setup time makes it more negative, which is optimistic. The read-back compared the models
+with the block timed without derates too, so it agreed with them.
+
+Runs
+~~~~
+
+All runs are on the final layout of ca0335a, built with ``make final
+views``. Its flow report read setup +74.7 ps at SS and hold +5.4 ps at FF,
+with 0 router violations. The runs below took a copy of its final
+database, netlist and stage DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it did
+   * - A
+     - ``make final views`` at ca0335a, whose ``flow/views.tcl`` removed
+       the derates, which gives the models before the fix
+   * - B
+     - ``make views`` at 86acb09, which writes the models with the derates
+       loaded, from the same final database and SPEF
+   * - C
+     - ``make views-readback`` at 4e50ff5 on the views of run B
+   * - D
+     - ``scripts/read_views.py --only models --corners SS FF`` at 4e50ff5
+       on the models of run A
+   * - E
+     - Run C's model and block sessions at SS once more, with the derate
+       lines taken out of ``model.sdc``
+   * - F
+     - ``make abstract-route``, ``hold-buffers``, ``spare-cells`` and
+       ``spare-power`` at 4e50ff5 on the views of run B, and the DFM, clock
+       skew, Vt share, outline, reset and scan-shift steps of ``make
+       final-checks``
+
+What the writer does with the derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models of runs A and B were compared arc by arc with a scratch script,
+table by table over every index. Only the values of the check arcs differ.
+Every other line of the two files (pins, capacitances, limits, table
+templates) is the same. Differences are run B minus run A, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - SS
+     - TT
+     - FF
+   * - Setup of the inputs
+     - 181
+     - +16.4 to +33.2
+     - +12.7 to +25.0
+     - +10.7 to +20.2
+   * - Hold of the inputs
+     - 181
+     - +15.1 to +26.8
+     - +13.1 to +20.6
+     - +10.9 to +16.9
+   * - Minimum pulse width of the clock pins
+     - 2
+     - +28.1 to +32.2
+     - +21.3 to +24.4
+     - +13.6 to +20.2
+   * - Minimum period of the clock pins
+     - 2
+     - +33.9 to +51.0
+     - +24.3 to +36.2
+     - +18.8 to +30.2
+   * - Clock to output, late and early, delay and transition
+     - 140 each
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Clock tree paths, min and max
+     - 2 each
+     - 0.00
+     - 0.00
+     - 0.00
+
+The writer therefore takes the derates into the check arcs and leaves the
+delay arcs without them, which is what the chip needs: it derates the
+delay arcs once and reads the checks as the block's sign-off does. Writing
+the whole model with derates for an instance that the chip leaves
+underated cannot be done with this writer, since its clock-to-output arcs
+never take them. No output port is reached from an SRAM output without a
+register between (a fan-out search from the 13 macros' outputs on the
+final database), so the 10% macro derate enters no delay arc and the
+chip's cell derate covers them all.
+
+Run E confirms the chip's side. With the derates left out of the model
+session, the input checks of the run B models read the same as with them
+(``llr_data[0]`` setup -97.0 ps at SS either way), and the clock-to-output
+delays scale by exactly the factors (``llr_ready`` 447.0 ps becomes
+469.4 ps, and 424.2 ps becomes 403.0 ps). The block without derates read
+-115.6 ps and 158.6 ps on ``llr_data[0]``, the figures of run A's model.
+
+Fix
+~~~
+
+``flow/views.tcl`` no longer removes the derates before it writes each
+model (86acb09). The read-back (4e50ff5) reads the derate lines of
+``model.sdc`` in both sessions. In the chip netlist the design-wide lines
+stand for the chip's own derates, and the SRAM lines match no cell there.
+It judges every setup, hold and clock-to-output figure of the sampled
+ports against the block within 1.0 ps, and fails a port that has no timed
+path. ``tests/run_checks.sh`` runs it on a small case, whose model written
+with the derates passes and whose model written without them fails.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each model figure is that of a chip netlist with the derates applied, and
+each block figure that of the routed block with its own (runs C and D).
+All figures are in ps.
+
+.. list-table:: SS
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Model of run A
+     - Model of run B
+   * - ``llr_data[0]`` setup
+     - -97.0
+     - -115.6
+     - -97.0
+   * - ``llr_data[0]`` hold
+     - 178.1
+     - 158.6
+     - 178.1
+   * - ``desc_data[0]`` setup
+     - -67.0
+     - -87.7
+     - -67.0
+   * - ``desc_data[0]`` hold
+     - 154.6
+     - 134.5
+     - 154.6
+   * - ``res_ready`` setup
+     - 53.8
+     - 35.5
+     - 53.8
+   * - ``res_ready`` hold
+     - 195.6
+     - 175.9
+     - 195.6
+   * - ``llr_ready`` max clock to output
+     - 469.2
+     - 469.4
+     - 469.4
+   * - ``llr_ready`` min clock to output
+     - 403.2
+     - 403.0
+     - 403.0
+
+.. list-table:: FF
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Model of run A
+     - Model of run B
+   * - ``llr_data[0]`` setup
+     - -89.4
+     - -101.3
+     - -89.4
+   * - ``llr_data[0]`` hold
+     - 138.5
+     - 126.4
+     - 138.5
+   * - ``desc_data[0]`` setup
+     - -74.4
+     - -87.1
+     - -74.4
+   * - ``desc_data[0]`` hold
+     - 126.2
+     - 113.2
+     - 126.2
+   * - ``res_ready`` setup
+     - 3.2
+     - -8.0
+     - 3.2
+   * - ``res_ready`` hold
+     - 145.2
+     - 132.8
+     - 145.2
+   * - ``llr_ready`` max clock to output
+     - 282.7
+     - 283.2
+     - 283.2
+   * - ``llr_ready`` min clock to output
+     - 246.2
+     - 246.1
+     - 246.1
+
+The models of run A left 18.0 to 20.7 ps of setup and hold out of every
+sampled input at SS, and 11.0 to 13.0 ps at FF. Run D fails each of them:
+
+::
+
+   FAIL: SS llr_data[0] (core_clk input) setup -115.6 ps in the model, -97.0 ps in the block (-18.6)
+   FAIL: FF llr_data[0] (core_clk input) hold 126.4 ps in the model, 138.5 ps in the block (-12.1)
+   read_views: 16 model figures differ from the block by more than 1.0 ps
+
+Run C passes every figure at SS, TT and FF. The input checks agree to
+0.0 ps, and the clock-to-output delays of the model lie 0.6 ps above to
+0.2 ps below the block's:
+
+::
+
+   PASS: TT desc_ready (core_clk output) max clock to output 360.9 ps in the model, 360.3 ps in the block (+0.6)
+   PASS: SS llr_ready (core_clk output) min clock to output 403.0 ps in the model, 403.2 ps in the block (-0.2)
+   read_views: every view was read, and every model figure is within 1.0 ps of the block
+
+On the small case of ``tests/run_checks.sh`` (45 of 45 as expected) the
+model without derates fails with::
+
+   FAIL: SS llr_data[0] (core_clk input) setup -41.1 ps in the model, -23.2 ps in the block (-17.9)
+
+The other users of the views ran on run B's views (run F).
+``abstract-route`` passed with all 667 M6 and 934 M7 reserved tracks free
+and 0 violations, ``hold-buffers`` attributed all 3,316 hold buffers to
+their stages and modes on the FF SPEF, ``spare-cells`` passed with 910
+spares in 35 islands, and ``spare-power`` read 0.744 uW of spare-gate
+leakage from the TT SPEF. The DFM reserved-track and padding checks and
+the clock skew, Vt share, outline, reset and scan-shift steps passed.
+
+Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~
+
+The DFM trunk check failed on this layout, with 0.103 um of
+``clknet_leaf_16_core_clk`` on M5 at (228.672, 33.204) um. The router's
+log says that one trunk net kept wire below M6 after its four rounds. The
+views do not touch it, and it was left as found.
+
+``make final-checks`` was not run whole. Its calls of ``hold-buffers``,
+``spare-cells`` and ``spare-power`` are new make calls, which do not take
+the ``-o`` that kept make from building the layout again in the copy, so
+those three ran as targets of their own. The sign-off command was not run.
+The models were judged at the nine sampled ports only, and their minimum
+period and pulse width arcs were not compared with the block. Each SPEF
+leaves 840 drivers without parasitics, as many as the spare gates that
+``spare-power`` counts, and they were not examined further.
