@@ -342,6 +342,7 @@ signoff: signoff-space
 	@status=0; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) views-readback abstract-route || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out build/signoff || status=1; \
 	if [ -n "$(wildcard eco/*.patch)" ]; then \
 	  $(MAKE) eco-final eco-views || status=1; \

@@ -290,7 +290,7 @@ def test_register_reset_values_and_access():
 def test_metal_revision_register():
     model = Block()
     expected = (block.METAL_REVISION, block.OKAY)
-    assert block.METAL_REVISION == 0
+    assert block.METAL_REVISION == 1
     assert model.read_register(block.ADDRESS_METAL_REV) == expected
 
     # Check read-only, in and out of core reset
