@@ -17,7 +17,6 @@ module scid_scl_decoder_tb;
   logic [6:0]    job_a;
   logic [1023:0] job_frozen;
   logic [15:0]   job_status;
-  logic          lenerr_pass;
   logic          staging_read;
   logic [6:0]    staging_address;
   logic [63:0]   staging_data;
@@ -230,8 +229,6 @@ module scid_scl_decoder_tb;
     job_a = 7'd0;
     job_frozen = '0;
     job_status = 16'd0;
-    // Pass follows the CRC alone, as the job files expect
-    lenerr_pass = 1'b1;
     fill_enable = 1'b0;
     fill_macro = 1'b0;
     fill_address = 7'd0;

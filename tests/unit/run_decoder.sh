@@ -23,7 +23,7 @@ for size in $sizes; do
     "$root/rtl/scid_clock_gate.sv" "$root/rtl/scid_path_ram.sv" "$root/rtl/scid_staging_ram.sv" \
     "$root/rtl/scid_scl_path.sv" "$root/rtl/scid_scl_crossbar.sv" "$root/rtl/scid_scl_select.sv" \
     "$root/rtl/scid_output.sv" "$root/rtl/scid_scl_control.sv" "$root/rtl/scid_scl_decoder.sv" \
-    "$root/tb/unit/scid_scl_decoder_tb.sv" > "$build/build_$size.log" 2>&1 || {
+    "$root/tb/unit/scid_scl_decoder_tb.sv" "$root/tests/unit/scid_scl_decoder_tie.sv" > "$build/build_$size.log" 2>&1 || {
       tail -30 "$build/build_$size.log"; echo "decoder L=$size: build FAILED"; exit 1; }
 
   echo "decoder L=$size: running"
