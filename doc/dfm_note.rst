@@ -13,11 +13,10 @@ rule on the routed layout, and each figure must read zero.
 Figures
 -------
 
-The figures below are those of the final layout, built from a clean
-checkout of commit 71856b4 (RTL of d4519dd, ``LIST_SIZE`` = 6) with ``make
+The figures below are those of the final layout of release 1.5, built from
+a clean checkout of commit 978c92c (``LIST_SIZE`` = 6) with ``make
 signoff-record``, whose own checks (``make final-checks``) printed them.
-The run is recorded in Recorded whole sign-off from a clean checkout
-(``runs/signoff_record.rst``, section Hold-buffer recovery).
+The run is recorded in ``runs/signoff_record.rst``, section Release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +24,24 @@ The run is recorded in Recorded whole sign-off from a clean checkout
 
    * - Figure
      - Target
-     - Final layout (71856b4)
+     - Final layout (978c92c)
    * - Wire on reserved M6 and M7 tracks
      - 0 um
      - 0.000 um, every signal net routed
    * - Padding violations
      - 0
-     - 0 of 40,119 padded cells
+     - 0 of 40,516 padded cells
    * - Clock trunk wire off M6 and M7
      - 0 um
-     - 0.000 um in 0 of 622 trunk nets
+     - 0.000 um in 0 of 751 trunk nets
 
 ::
 
    FIGURE dfm_reserved_track_wire_um 0.000
    FIGURE dfm_padding_violations 0
-   PASS: 40119 cells with 5 or more signal pins are placed (some must be)
+   PASS: 40516 cells with 5 or more signal pins are placed (some must be)
    FIGURE dfm_trunk_wire_off_m6m7_um 0.000
-   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 622 trunk nets (must be 0)
+   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 751 trunk nets (must be 0)
 
 How they are measured
 ---------------------
@@ -59,7 +58,7 @@ Supply shapes are kept off the tracks by the power stage.
 ``scripts/dfm_padding.tcl`` pads every cell master with five or more pins
 that are not supply pins, clock pins included. These are the scan
 flip-flops, the clock gates, the full adders and the wide AOI and OAI cells
-(182 masters in the LVT and SLVT flavours), and 40,119 placed cells of the
+(182 masters in the LVT and SLVT flavours), and 40,516 placed cells of the
 final layout. Each of them must have one site (0.054 um) free on each side
 in every row that it covers. Fill and decap cells may stand in that space,
 because they only take what placement left free, but tap cells and logic
@@ -100,6 +99,10 @@ and their causes.
      - 0.000 um in 0 of 526 trunk nets
    * - 71856b4, SLVT tree with a strong root (release 1.1)
      - 0.000 um in 0 of 622 trunk nets
+   * - ca0335a, sources of release 1.5, route stage only
+     - 0.103 um in 1 of 751 trunk nets
+   * - 978c92c, the ECO stage clears the trunks (release 1.5)
+     - 0.000 um in 0 of 751 trunk nets
 
 Attempt 3 keeps the pins of each trunk net 2.0 um apart and the M6 and M7
 landings of trunk stacks 0.8 um clear of supply shapes when the trees are
@@ -108,7 +111,11 @@ leaves a piece below M6 longer than a landing. A trial of a lower slew
 limit in every stage (``runs/hold_buffers.rst``, section Slew limit)
 rebuilt the tree with 922 trunk nets, and one of them kept 0.143 um below
 M6 after four rounds, so the check failed that layout, which was not
-kept.
+kept. The first layout of release 1.5 left 0.103 um of one trunk net on
+M5 after the route stage's four rounds, where the M6 track over its clock
+gate's pin is reserved, and the ECO stage now clears such a net by
+blocking the far end of its piece for one round of routing
+(``runs/release_1_5.rst``, section Trunk wire below M6).
 
 Status
 ------
@@ -116,6 +123,6 @@ Status
 The locked sign-off limits hold no DFM bar, so the sign-off command does
 not judge these figures, and ``make final-checks`` fails when any of them
 is above zero. All three read zero on the final layout, and none of them
-stands in ``signoff/pending``. The route stage reports a trunk net that
-its rounds of routing do not clear, and the check still fails on it, so a
+stands in ``signoff/pending``. The ECO stage reports a trunk net that its
+rounds of routing do not clear, and the check still fails on it, so a
 later layout can bring the trunk figure back above zero.

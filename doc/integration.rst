@@ -387,81 +387,49 @@ them and a factor on a negative setup time moves it the wrong way.
        budgets resolved against its clock trees
      - The SS parasitics
 
-Release 1.4
+This layout
 -----------
 
-Release 1.4 is made on the metal layers of release 1.3 alone. Every cell,
-its place and the fill are release 1.3's, and only the wires and vias of
-M1 to M4 and V1 to V3 change, so wafers held after the base layers of
-release 1.3 can be finished with the new metal masks. Pins, pin order,
-outline, the power grid and the reserved tracks are unchanged.
+The layout is built from the sources, which hold the flush and the
+length-error pass, and it keeps the outline, pins, pin order, macro
+places, power grid and reserved tracks of the earlier layouts, so the
+chip's floorplan and its routing over the block stay as they are. Every
+cell placement and wire is new, so you must take all the views together.
+The scan chains are cut again from the new placement, and the scan-shift
+patterns of the chip's test program must be generated from the new
+netlist (`Figures of the final layout`_ gives the chain lengths).
 
-The change clears ``pass`` on a result whose codeword has a length error
-(the specification's section Length-error pass). A codeword that ended
-early or late can still decode with a zero CRC, and in release 1.3 its
-payload then passed. ``CTRL`` bit 2 (``LENERR_PASS``) gives release 1.3's
-pass back while it is set.
+Firmware
+~~~~~~~~
 
-Your firmware must know three things:
+Your firmware must know three things about ``CTRL``:
 
-- Release 1.3 firmware writes 1 or 3 to ``CTRL``, which leaves bit 2 clear,
-  so it gets the new rule without a change.
-- Every ``CTRL`` write with byte 0 strobed writes bit 2. Firmware that
-  keeps bit 2 set writes 5 (or 4) to set combining, and 7 (or 6) to flush.
-  A flush write of 3 or 2 clears bit 2.
+- Every ``CTRL`` write with byte 0 strobed writes bits 0, 1 and 2. Firmware
+  that keeps bit 2 (``LENERR_PASS``) set writes 5 (or 4) to set combining,
+  and 7 (or 6) to flush. A flush write of 3 or 2 clears bit 2.
 - Bit 2 is reset by ``core_rst_n`` only. An AXI reset alone leaves it as
   it was.
-
-A result counts in ``CRC_FAIL`` whenever its ``pass`` is clear, so length
-errors with a zero CRC count there from release 1.4; ``ERRORS`` bits 15:0
-still count every length error. ``pass`` is decided when the result is
-formed, so a result that waits on the port keeps the pass it had when bit
-2 changed.
-
-Software tells the layouts apart by ``METAL_REV``, which reads 1 in
-release 1.4 and 0 in release 1.3 (`Metal revision`_). On release 1.3,
-bit 2 reads 0 and does nothing.
-
-Release 1.3 views
------------------
-
-Release 1.3 is a new base layout. The flush of release 1.2 is now part of
-the RTL, so its function and registers are those of release 1.2, and the
-layout was built again from that RTL with release 1.1's floorplan,
-outline, pins, power grid, clock structure and margins. Pins, pin order,
-outline and the reserved tracks are unchanged, so the chip's floorplan
-and its routing over the block stay as they are. Every cell placement and
-wire is new, so you must take all the views of release 1.3 together.
-
-Two things are new. The register ``METAL_REV`` at 0x044 gives the metal
-revision of the layout (`Metal revision`_). The base layers carry 39
-islands of spare cells, 1,014 spares in all, for a later change on the metal
-layers alone (the physical design guide, section Spare cells and
-metal-only changes). Spare gates have their inputs tied low and their
-outputs open. The 78 spare flip-flops are scan flops in the chains, so the
-chains are longer than in release 1.2 (`Figures of the final layout`_),
-and the scan-shift patterns of the chip's test program must be generated
-from the release 1.3 netlist. Your timer reports 936 drivers without
-parasitics when it reads the SPEF: they are the open outputs of the 936
-spare gates, which have no net, and so no wire, until a change uses them.
+- While bit 2 is clear, a result whose codeword has a length error has
+  ``pass`` clear and counts in ``CRC_FAIL``. ``ERRORS`` bits 15:0 count
+  every length error either way.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
 Software reads ``METAL_REV`` with a whole-word AXI4-Lite read of address
 0x044. The response is OKAY, also while the core is in reset, bits 7:0
-give the revision and the other bits read 0. Release 1.3 reads 0. ``ID``
+give the revision and the other bits read 0. The layout reads 0x01. ``ID``
 keeps its value in every revision, so software that tells layouts apart
-reads both. Release 1.4 reads 1: its bit 0 is driven by the ``u_high``
-cell of bit 0, and bits 7:1 are as in release 1.3.
+reads both.
 
 Each bit is driven by its own tie cell in the CSR, and a tie cell of the
 other polarity stands beside it with its output open. A change on M1 and
-above sets bit i by moving the bit's wire from pin ``L`` of the low cell
-to pin ``H`` of the high cell beside it. No cell is added, removed or
-moved. The cells are named ``u_csr.u_metal_revision.g_bit[i].u_low``
-(``TIELOx1``) and ``u_csr.u_metal_revision.g_bit[i].u_high``
-(``TIEHIx1``).
+above sets or clears bit i by moving the bit's wire between pin ``L`` of
+the low cell and pin ``H`` of the high cell beside it. No cell is added,
+removed or moved. The cells are named
+``u_csr.u_metal_revision.g_bit[i].u_low`` (``TIELOx1``) and
+``u_csr.u_metal_revision.g_bit[i].u_high`` (``TIEHIx1``). Bit 0 is driven
+by its ``u_high`` cell and bits 7:1 by their ``u_low`` cells.
 
 .. list-table::
    :header-rows: 1
@@ -470,76 +438,52 @@ moved. The cells are named ``u_csr.u_metal_revision.g_bit[i].u_low``
      - ``u_low`` at (um)
      - ``u_high`` at (um)
    * - 0
-     - 97.362, 157.410
-     - 97.524, 157.410
+     - 121.068, 155.250
+     - 121.230, 155.250
    * - 1
-     - 96.012, 157.410
-     - 96.390, 157.140
+     - 97.848, 162.270
+     - 98.010, 162.270
    * - 2
-     - 96.228, 157.140
-     - 96.228, 156.870
+     - 97.578, 161.730
+     - 97.740, 161.730
    * - 3
-     - 97.038, 157.410
-     - 97.200, 157.410
+     - 99.144, 161.730
+     - 99.198, 161.460
    * - 4
-     - 94.068, 160.920
-     - 94.554, 160.650
+     - 95.742, 160.650
+     - 96.606, 160.920
    * - 5
-     - 94.554, 161.190
-     - 94.716, 161.190
+     - 96.390, 159.300
+     - 96.552, 159.300
    * - 6
-     - 94.230, 160.110
-     - 94.770, 160.380
+     - 96.822, 159.840
+     - 96.984, 159.840
    * - 7
-     - 95.202, 159.300
-     - 95.364, 159.300
+     - 96.930, 159.300
+     - 97.146, 159.030
 
-The places are the cells' origins in the final DEF of release 1.3. The
-RTL gives the value as a parameter in ``rtl/scid_csr.sv``, which a metal
-change must update as well, because the equivalence proofs compare the
-netlist with it.
+The places are the cells' origins in the final DEF. The RTL gives the value
+as a parameter in ``rtl/scid_csr.sv``, which a metal change must update as
+well, because the equivalence proofs compare the netlist with it.
 
-Release 1.2 views
------------------
+Spare cells
+~~~~~~~~~~~
 
-Release 1.2 adds the flush (``CTRL`` bit 1, the specification's section
-Flush) as an ECO on the routed database of release 1.1. ``make eco-views``
-writes the same set of views from the ECO's final database under
-``build/eco/views/``, with the same file names and contents as the table
-above. The pins, the outline and the abstract are those of release 1.1:
-the ECO moved no start cell and no pin, and the chip route across the new
-abstract uses the same 667 M6 and 934 M7 reserved tracks, with 0
-violations. You can therefore replace the views without touching the
-chip's floorplan or its routing over the block.
-
-You must take the new timing models, netlist and SPEF together, because
-358 cells were added in the tracker and the core registers and 353 were
-removed. The ECO resized no cell of release 1.1, and the port arcs that
-the read-back samples moved by 0.8 ps at most (``axil_rdata[0]`` at SS,
-from rerouted neighbours), as ``runs/eco_flush.rst`` gives in its section
-Views. Each SPEF of both releases now also holds an empty
-parasitic net for the nets that have no metal (unused full-adder outputs
-and one inverter without a load), so your timer finds every driver
-annotated. The scan chains are as before, except that chain 14 holds five
-more flip-flops (1,171).
-
-The whole run of release 1.2 (``runs/signoff_record.rst``, section
-Release 1.2) gives setup +61.6 ps in ``func`` at SS, hold +6.0 ps at FF,
-129.28 mW at TT, IR drop 1.417% and 1.448%, and ``core_clk`` skew 40.0 ps
-and insertion 308.0 ps, the last two unchanged. It left the same mutant
-item open as release 1.1, and nothing else.
-
-Your firmware must only know the new register bit. Writing 3 to ``CTRL``
-frees every tracker entry with combining left enabled, and reading
-``CTRL`` still returns bit 0 alone.
+The base layers carry islands of spare cells for a later change on the
+metal layers alone (the physical design guide, section Spare cells and
+metal-only changes). Spare gates have their inputs tied low and their
+outputs open, and the spare flip-flops are scan flops in the chains.
+Your timer reports 840 drivers without parasitics when it reads the
+SPEF: they are the open outputs of the spare gates, which have no net, and
+so no wire, until a change uses them.
 
 Open items
 ----------
 
-The whole sign-off of the final layout of release 1.3 passed 28 checks in
-its recorded run, among them timing in both modes at SS, TT and FF, DRC, LVS, the power grid
-and the static IR drop, and left one check open. The mutant score over all
-modules (25 of 30 caught, 26 needed) is the only item in
+The whole sign-off of the final layout passed 28 checks in its recorded
+run, among them timing in both modes at SS, TT and FF, DRC, LVS, the power
+grid and the static IR drop, and left one check open. The mutant score over
+all modules (25 of 30 caught, 26 needed) is the only item in
 ``signoff/pending``, and Mutant survivors on the RTL (``runs/mutants.rst``)
 gives its cause. The block is not signed off while it stays open.
 
@@ -555,13 +499,14 @@ an estimate.
 Figures of the final layout
 ---------------------------
 
-The final layout of release 1.3 was built from a clean checkout of commit
-78826a7 (``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``, which
-also ran the project's own checks and the whole sign-off on it. The
-recorded whole sign-off (``runs/signoff_record.rst``, section Release 1.3)
-is the run record of every figure below that names no other. The pins
-are release 1.1's, placed from ``flow/pins.tcl``, and the positions give
-the centre of each pin.
+The final layout was built from a clean checkout of commit 978c92c
+(``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``, which also ran
+the project's own checks, the views read-back, the abstract route and the
+whole sign-off on it. The recorded whole sign-off
+(``runs/signoff_record.rst``, section Release 1.5) is the run record of
+every figure below that names no other. The pins are release 1.1's,
+placed from ``flow/pins.tcl``, and the positions give the centre of each
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +518,15 @@ the centre of each pin.
      - Commit
    * - Die
      - 238.896 um x 170.640 um (aspect 1.400), core 234.576 um x
-       166.320 um, 55.96% starting utilization
+       166.320 um, 56.03% starting utilization
      - Recorded whole sign-off, own checks
-     - 78826a7
+     - 978c92c
    * - Cells
-     - 69,858 synthesized, 79,644 after layout without fill and tap cells
-       (78,474 of the function, 1,014 spare cells and 156 spare ties), 13
+     - 70,460 synthesized, 81,089 after layout without fill and tap cells
+       (80,039 of the function, 910 spare cells and 140 spare ties), 13
        macros
-     - As above, and ``runs/release_1_3.rst``
-     - 78826a7
+     - As above
+     - 978c92c
    * - Pins, west edge
      - y = 49.164 to 105.420 um (``llr_*`` at 51.756 to 61.644 um)
      - Final DEF of release 1.1, kept
@@ -600,65 +545,64 @@ the centre of each pin.
      - As above
      - 71856b4
    * - ``core_clk`` insertion delay and skew, SS
-     - 267.9 to 310.0 ps over 17,595 pins, mean 286.4 ps, skew 42.0 ps
+     - 276.6 to 314.2 ps over 17,588 pins, mean 294.0 ps, skew 37.6 ps
      - Recorded whole sign-off, own checks, with the range from the log of
        the clock check
-     - 78826a7
+     - 978c92c
    * - ``axi_clk`` insertion delay and skew, SS
-     - 279.5 to 282.1 ps over 129 pins, mean 280.7 ps, skew 2.6 ps
+     - 290.8 to 292.6 ps over 129 pins, mean 291.7 ps, skew 1.8 ps
      - As above
-     - 78826a7
+     - 978c92c
    * - Offset of the mean insertion delays
-     - 5.7 ps
+     - 2.4 ps
      - As above
-     - 78826a7
+     - 978c92c
    * - Worst slack, sign-off
-     - Setup +93.6 ps (``func``, SS), hold +4.7 ps (FF), both modes at
+     - Setup +81.8 ps (``func``, SS), hold +4.3 ps (FF), both modes at
        SS, TT and FF
      - Recorded whole sign-off
-     - 78826a7
+     - 978c92c
    * - Worst slack, flow's final report and route check
-     - Setup +86.5 ps (``func``, SS), hold +7.0 ps (both modes, FF), on
+     - Setup +74.7 ps (``func``, SS), hold +5.4 ps (both modes, FF), on
        the flow's own extraction, with 0 router violations
      - Recorded whole sign-off, flow and route check
-     - 78826a7
+     - 978c92c
    * - Scan chains
-     - Chains 0 and 1 of 1,173 flip-flops (inverting), 2 to 14 of 1,172,
-       chain 15 of 129 (inverting), 17,711 in all with the 78 spare
+     - Chains 0 to 9 of 1,172 flip-flops, 10 to 14 of 1,171 (inverting),
+       chain 15 of 129 (inverting), 17,704 in all with the 70 spare
        flip-flops, none failing the shift
      - Recorded whole sign-off, own checks
-     - 78826a7
+     - 978c92c
    * - DFM figures
      - 0.000 um on reserved tracks, 0 padding violations, 0.000 um of
        clock trunk wire off M6 and M7
      - Recorded whole sign-off, own checks, and the DFM note
-     - 78826a7
+     - 978c92c
    * - Power, TT
-     - 129.2 mW on the sustained workload (estimate), 110.6 mW of it in the
-       13 macros, which is the specification's 70 mW plus 40.5 mW that the
-       macros' typical Liberty views state, and 1.89 mW of leakage
+     - 129.3 mW on the sustained workload (estimate), 110.6 mW of it in the
+       13 macros, which is the specification's 70 mW plus 40.6 mW that the
+       macros' typical Liberty views state, and 1.88 mW of leakage
      - Recorded whole sign-off
-     - 78826a7
+     - 978c92c
    * - Static IR drop
-     - 1.43% (9.98 mV) on ``VDD`` and 1.46% (10.2 mV) on ``VSS``, both at
+     - 1.41% (9.88 mV) on ``VDD`` and 1.44% (10.1 mV) on ``VSS``, both at
        staging memory 0 (estimate)
      - Recorded whole sign-off
-     - 78826a7
+     - 978c92c
    * - Left for the chip's grid at a limit of 3%
-     - 1.57% (11.0 mV) on ``VDD`` and 1.54% (10.8 mV) on ``VSS``, at
+     - 1.59% (11.1 mV) on ``VDD`` and 1.56% (10.9 mV) on ``VSS``, at
        0.7 V
      - Derived from the row above
-     - 78826a7
+     - 978c92c
    * - Hand-off views
      - Every view listed under `Hand-off views`_, read back in fresh
        sessions, with the timing models, derated as a chip derates a
        cell, within 0.6 ps of the block timed with its derates at every
        sampled port and corner
-     - ``runs/views.rst``, section Derates in the models, corrected, on
-       the final layout of ca0335a
-     - 4e50ff5
+     - Recorded whole sign-off, views read-back (``make views-readback``)
+     - 978c92c
    * - Reserved tracks over the abstract
      - 667 of 667 M6 and 934 of 934 M7 reserved tracks free and no other,
        three chip nets routed across with 0 violations
-     - ``runs/release_1_3.rst``, section Views
-     - 78826a7
+     - Recorded whole sign-off, abstract route (``make abstract-route``)
+     - 978c92c

@@ -513,8 +513,8 @@ which the router leaves where the nearest free M6 track over a pin is
 taken. It routes those nets again alone, and in each later round with
 every net that has wire within ``route_trunk_reach`` (0.3 um) of their
 pieces, up to ``route_trunk_rounds`` (4) rounds. A net still left is
-reported (``route: N trunk nets left with wire below M6``), and the trunk
-check of ``make final-checks`` then fails on it.
+reported (``route: N trunk nets left with wire below M6``) and cleared by
+the ECO stage.
 
 Global routing runs first and stops the stage on overflow. Setup and hold
 are then repaired on the global routes, with the routes of the changed
@@ -539,8 +539,21 @@ are locked while new and resized cells are legalized. Every net whose pins
 changed (a new or removed cell, a resized or moved one, or swapped inputs)
 loses its wires and is routed again, and all other wires stay. Rounds end
 after ``eco_rounds``, once nothing misses, or once a round gains less than
-0.5 ps of setup. When nothing misses, the routed database is passed on
-unchanged.
+0.5 ps of setup.
+
+The stage then clears the trunk nets that still have a piece below M6
+longer than a landing. Where the M6 track over a clock pin is reserved,
+the router can land the trunk on the track just over a landing away on
+one side although the track within a landing on the other side is free,
+and routing again with the neighbours does not change its choice. Each
+such net is routed again with every net within ``eco_trunk_reach``
+(0.6 um) of its pieces, and for that round the part of each piece that
+lies more than half a landing from the pin's centre is a routing
+obstruction on its layer, which is removed after the round. This repeats
+up to ``eco_trunk_rounds`` (3) times, and the stage reports what is left
+(``eco: N trunk nets left with wire below M6``), which the trunk check of
+``make final-checks`` then fails on. When nothing misses and no trunk
+needs routing, the routed database is passed on unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -755,8 +768,8 @@ if any of them failed. The sign-off run takes about half an hour and up to
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.3 the base layers carry spare cells, so that a later change
-can be made on M1 and above alone. The placement stage runs
+The base layers carry spare cells, so that a later change can be made on M1
+and above alone. The placement stage runs
 ``flow/spares.tcl`` right after global placement, when the logic has its
 place. ``scripts/spare_sites.py`` then picks island sites on a 4 um grid
 outside the macros, greedily, until every cell of the function lies within
@@ -829,7 +842,8 @@ A metal-only change
 You make a later change on the final database of the release as make
 rebuilds it, with its cells and fill in place, and only the wires and vias
 of M1 to M4 and V1 to V3 change. Release 1.4 was made this way on release
-1.3 (``runs/release_1_4.rst``). The sources stay the release's, and the
+1.3 (``runs/release_1_4.rst``), and its patches stay in
+``eco/release_1_4/``, which run at commit 6007e5d. The sources stay the release's, and the
 change is carried by patches in ``eco/`` as for a functional ECO, with
 ``ECO_KIND`` = metal (the default). You run the stages with make, each in
 ``build/eco``:

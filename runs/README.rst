@@ -300,7 +300,7 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 13,137 um2 of cells
    * - ``views.rst``, section Derates in the models, corrected
-     - ca0335a, views of 86acb09 read back by 4e50ff5
+     - ca0335a, views of 1a850a2 read back by d776406
      - Final and views, read-back passed, DFM trunk check failed
      - +74.7 ps
      - 0 ps
@@ -308,3 +308,34 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - Not read
      - 0
      - Not read
+   * - ``release_1_5.rst``, section Trunk wire below M6, ECO trials
+     - 0f0c6aa on the routed database of ca0335a
+     - ECO stage: trunk wire below M6 left by neighbours alone, cleared
+       with the far end blocked
+     - +74.7 ps
+     - 0 ps
+     - +5.4 ps
+     - Not read
+     - 0
+     - Not read
+   * - ``release_1_5.rst``, new layout of release 1.5, whole run
+     - bd9cbcf
+     - Final layout, sign-off 27 checks passed, ``lock`` failed (a unit
+       testbench changed), mutants open (25 of 30)
+     - +81.8 ps
+     - 0 ps
+     - +4.3 ps
+     - 0
+     - 0
+     - 13,235 um2 of cells
+   * - ``release_1_5.rst`` and ``signoff_record.rst``, section Release
+       1.5, recorded whole run
+     - 978c92c
+     - Final layout, views read-back and abstract route passed, sign-off
+       28 checks passed, mutants open (25 of 30)
+     - +81.8 ps
+     - 0 ps
+     - +4.3 ps
+     - 0
+     - 0
+     - 13,235 um2 of cells

@@ -633,3 +633,87 @@ record:
 
 The mutant checks ended as in the recorded run, 25 of 30 on each
 configuration.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the sources, which now hold release 1.4's
+length-error pass and the mends of the short-reset faults
+(``runs/release_1_5.rst``). ``make signoff`` builds one layout and signs it
+off with ``signoff/scid.toml``, and now runs the views read-back and the
+abstract route as well. The command rewrote the 14 rows of ``scid`` in the
+record and kept the 14 rows of ``scid_metal``, which are release 1.4's
+and which no run of this release compares.
+
+The first ``make signoff-record``, from a clean clone of bd9cbcf beside
+the project's folder, took 3,226 s and ended SIGNOFF FAIL, because the
+decoder's unit testbench, a locked file, had been given a signal for the
+new length-error pass input of the decoder:
+
+::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 17 locked files are missing or changed: tb/unit/scid_scl_decoder_tb.sv
+   SIGNOFF FAIL scid (not signed off): 27 passed; failed: lock; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+978c92c restores the locked file and binds a high tie into its scope from
+``tests/unit/``. ``make signoff-record`` from a clean clone of 978c92c then
+took 3,485 s (58 minutes), built the same layout (the same 14 figures as
+the first run) and ended SIGNOFF OPEN with only the mutant score open:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 201 s
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  lvs          7 of 7 items passed, 532 s
+   PASS  slack        36 of 36 items passed, 784 s
+   PASS  drc          3 of 3 items passed, 1120 s
+   OPEN  mutants      1 of 2 items passed, 1189 s
+   PASS  ir           2 of 2 items passed, 1189 s
+   PASS  faults       30 of 30 items passed, 308 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+The project's own checks in the same run all passed: the route check in
+both modes, the three DFM figures at zero, clock skew, Vt share, outline,
+the four-state reset run, the scan shift, the hold-buffer count, the
+spare islands and their power, the views read-back (every model figure
+within 0.6 ps of the block timed with its derates) and the abstract route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (``scid_metal``)
+     - Release 1.5
+   * - Setup slack, ``func`` at SS
+     - +93.6 ps
+     - +81.8 ps (``compute_mode[25]`` to ``g_path[3].stage4[46]``)
+   * - Hold slack, FF
+     - +4.702 ps
+     - +4.274 ps (``axil_bready`` to ``u_csr.axil_awready``)
+   * - Synthesized cells
+     - 70,141
+     - 70,460
+   * - Cell area
+     - 13,137 um2
+     - 13,235 um2
+   * - Wire length
+     - 808,914 um
+     - 821,060 um
+   * - Power, TT
+     - 129.202 mW
+     - 129.288 mW
+   * - Timed endpoints
+     - 75,930
+     - 75,914
+   * - Decode interval, re-decode latency
+     - 2,380 and 1,932 cycles
+     - 2,380 and 1,932 cycles
+
+The mutant check drew the same 30 and 20 mutants as on releases 1.3 and
+1.4 and left the same survivors (0, 8, 18, 26 and 29; control 92, 103,
+104, 105 and 106), with mutant 10 set aside by the command's rule and
+redrawn.

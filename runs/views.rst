@@ -282,19 +282,19 @@ database, netlist and stage DEFs.
      - ``make final views`` at ca0335a, whose ``flow/views.tcl`` removed
        the derates, which gives the models before the fix
    * - B
-     - ``make views`` at 86acb09, which writes the models with the derates
+     - ``make views`` at 1a850a2, which writes the models with the derates
        loaded, from the same final database and SPEF
    * - C
-     - ``make views-readback`` at 4e50ff5 on the views of run B
+     - ``make views-readback`` at d776406 on the views of run B
    * - D
-     - ``scripts/read_views.py --only models --corners SS FF`` at 4e50ff5
+     - ``scripts/read_views.py --only models --corners SS FF`` at d776406
        on the models of run A
    * - E
      - Run C's model and block sessions at SS once more, with the derate
        lines taken out of ``model.sdc``
    * - F
      - ``make abstract-route``, ``hold-buffers``, ``spare-cells`` and
-       ``spare-power`` at 4e50ff5 on the views of run B, and the DFM, clock
+       ``spare-power`` at d776406 on the views of run B, and the DFM, clock
        skew, Vt share, outline, reset and scan-shift steps of ``make
        final-checks``
 
@@ -366,7 +366,7 @@ Fix
 ~~~
 
 ``flow/views.tcl`` no longer removes the derates before it writes each
-model (86acb09). The read-back (4e50ff5) reads the derate lines of
+model (1a850a2). The read-back (d776406) reads the derate lines of
 ``model.sdc`` in both sessions. In the chip netlist the design-wide lines
 stand for the chip's own derates, and the SRAM lines match no cell there.
 It judges every setup, hold and clock-to-output figure of the sampled
