@@ -1033,7 +1033,7 @@ def case_tracker(case):
 
 
 def tracker_flush(case, tb, e):
-    """Flush of release 1.2 against the boundary in descriptor order."""
+    """Flush against the boundary in descriptor order."""
     case.watchdog(400)
     alone = {"entry_valid": 0, "count": 1, "index": 0}
 
