@@ -717,3 +717,23 @@ The mutant check drew the same 30 and 20 mutants as on releases 1.3 and
 1.4 and left the same survivors (0, 8, 18, 26 and 29; control 92, 103,
 104, 105 and 106), with mutant 10 set aside by the command's rule and
 redrawn.
+
+Whole run from the tag of release 1.5
+-------------------------------------
+
+``make signoff`` ran from a clean clone of the tag ``v1.5`` (d5a5dce),
+beside the project's folder and beside a CI run for its first half, and
+took 3,168 s (53 minutes). It rebuilt the layout with the same trunk
+clearing in the ECO stage, passed the route checks, the own checks, the
+views read-back and the abstract route, and compared with the record:
+
+::
+
+   FIGURE dfm_trunk_wire_off_m6m7_um 0.000
+   read_views: every view was read, and every model figure is within 1.0 ps of the block
+   abstract_route: passed
+   PASS  lock         3 of 3 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1071 s
+   PASS  faults       30 of 30 items passed, 295 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
