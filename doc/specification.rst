@@ -528,13 +528,14 @@ so neither side depends on the phase of the other.
 
 Each domain has its own synchronous active-low reset, ``core_rst_n`` and
 ``axi_rst_n``. Each is registered once at its pin, and the domain's logic is
-reset from that copy. The ready and valid flip-flops of the domain's ports
-are cleared from the pin and from the copy, so a port stops accepting at the
-first edge that samples the reset and accepts again at the first edge after
-the logic leaves reset. A descriptor or LLR beat taken at the first edge
-that samples the core reset, and an AXI request taken at the first edge
-that samples the AXI reset, belong to the traffic that the reset discards.
-Either reset may last a single cycle of its clock.
+reset from that copy. The valid flip-flops of the domain's ports and
+``llr_ready`` are cleared from the pin and from the copy, and
+``desc_ready`` and the AXI ready flip-flops from the pin alone, so a port
+stops accepting at the first edge that samples the reset and accepts again
+at the first edge after the logic leaves reset. A descriptor or LLR beat
+taken at the first edge that samples the core reset, and an AXI request
+taken at the first edge that samples the AXI reset, belong to the traffic
+that the reset discards. Either reset may last a single cycle of its clock.
 
 A core reset alone discards every job in flight, every entry and every
 queued descriptor, and returns the core registers to their defaults. The

@@ -42,12 +42,15 @@ one cycle holds the copy low at the edge after the pin's.
        from the pin alone. At the edge after a one-cycle reset the pin is
        high and the copy still low, so both reloaded from ``hold_valid``
        and from the ingest's ``taking`` flag, which that edge resets.
-     - Both clear from the pin and from the copy, as ``desc_ready`` and
-       the AXI port flip-flops already did (``rtl/scid_output.sv``,
+     - Both clear from the pin and from the copy, as the AXI valid
+       flip-flops already did (``rtl/scid_output.sv``,
        ``rtl/scid_ingest.sv``). Every other port flip-flop was read for
-       the same cause: the AXI ready and valid flip-flops and
-       ``desc_ready`` clear from both, and ``res_data``, ``res_status``
-       and ``axil_rdata`` have no reset and are qualified by their valid.
+       the same cause: ``axil_bvalid`` and ``axil_rvalid`` clear from
+       both; ``desc_ready`` and the AXI ready flip-flops clear from the
+       pin alone and are set while the copy is low, so that a port accepts
+       at the first edge after its logic leaves reset; ``res_data``,
+       ``res_status`` and ``axil_rdata`` have no reset and are qualified
+       by their valid.
    * - The timing models leave the on-chip variation out of their input
        checks
      - ``flow/views.tcl`` removed the derates before it wrote the models,
@@ -62,9 +65,9 @@ one cycle holds the copy low at the edge after the pin's.
        models, corrected, gives the figures.
 
 The specification now says that either reset may last a single cycle of
-its clock, that the port flip-flops clear from the pin and from the copy,
-and which transfers at a reset's first edge belong to the discarded
-traffic (section Clocks, resets and modes).
+its clock, which port flip-flops clear from the pin and from the copy and
+which from the pin alone, and which transfers at a reset's first edge
+belong to the discarded traffic (section Clocks, resets and modes).
 
 Tests
 -----
