@@ -575,3 +575,18 @@ not traced. Its notes give:
      - ``scid_scl_control.sv:460``, root spacing test inverted
 
 The sections above keep the numbers of the runs that they record.
+
+The mutant check again, on the sources of release 1.5
+-----------------------------------------------------
+
+``signoff run signoff/scid.toml --only mutants --out build/signoff-mut7 -j
+6`` on commit cb8e765 (the sources of release 1.5; the commit after it
+changes documents alone), with signoff 1.6d and ``patience = 2``, ran for
+386 s with the machine otherwise idle. It drew the same mutants and ended
+OPEN with the same verdicts as the whole run of release 1.5: 25 of 30
+caught over all modules, with survivors 0, 8, 18, 26 and 29 and mutant 10
+set aside by rule, and 15 of 20 in control logic, with survivors 92 and
+103 to 106 (the numbers of the whole runs of releases 1.4 and 1.5). Its
+52 proof ``.cmd`` files hold ``--cpu=20`` and its 14 analysis ``.cmd``
+files ``--cpu=33``, so the ``tool:`` row stands. No test was added in
+this run.
