@@ -175,3 +175,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/llr_ready_from_pin.patch"
 fails = "bench"
+
+# Tracker bug that only ticks during a decision show
+[[fault]]
+patch = "tests/faults/tick_lost_in_decision.patch"
+fails = "bench"

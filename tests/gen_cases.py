@@ -65,6 +65,16 @@ RESTART_COMMIT_EDGE = 448
 # one before the next command
 FIRST_TICK_EDGE = 0
 
+# Ticks across a decision, measured with a probe on the RTL. After the waiting write of
+# SLOT_LEN = 0, ticks come on every edge from FIRST_TICK_EDGE - 1, one edge before they are
+# applied. A descriptor queued next with gap 0 holds the table through
+# DECISION_FROZEN_EDGES of those ticks, which wait, and a SLOT_LEN write queued k cycles
+# later lets the last tick come at edge k + TICK_LAST_EDGE.
+DECISION_FROZEN_EDGES = 30
+TICK_LAST_EDGE = 10
+DECISION_TICK_WAIT = 66
+DECISION_TICK_MARGIN = 12
+
 CTRL_ENABLE = 0x1
 CTRL_FLUSH = 0x2
 CTRL_LENERR_PASS = 0x4
@@ -1029,6 +1039,7 @@ def case_tracker(case):
     case.read(block.ADDRESS_STATUS)
     case.read_counters()
     tracker_flush(case, tb, e)
+    tracker_decision_ticks(case, tb, e)
     case.end()
 
 
@@ -1221,6 +1232,44 @@ def tracker_flush(case, tb, e):
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
     case.read_counters()
+
+
+def tracker_decision_ticks(case, tb, e):
+    """Slot ticks that come while a decision reads the table wait, and every one of them is applied."""
+    case.watchdog(100)
+    alone = {"entry_valid": 0, "count": 1, "index": 0}
+
+    # Open an entry with the longest timer, then let ticks come on every edge across the
+    # decision of a job decoded alone, and stop them before the timer runs out unless the
+    # ticks that waited through the decision are applied too
+    case.note("scan ticks")
+    aging = tb()
+    offset = 31
+    case.transmit(aging, 900, 4, e, index=0, initial=True, resv1=(offset, 4), expect={"entry": 0})
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.write(block.ADDRESS_SLOT_LEN, 0)
+    alone_job = case.offer(*case.transmission(tb(), 905, 9, e, index=0, initial=True))
+    case.wait_cycles(DECISION_TICK_WAIT)
+    case.write(block.ADDRESS_SLOT_LEN, SLOT_LEN_MAX)
+    ticks = DECISION_TICK_WAIT + TICK_LAST_EDGE - (FIRST_TICK_EDGE - 1) + 1
+
+    # With a margin on both sides, all the ticks free the entry and those outside the decision do not
+    for count, freed in ((ticks - DECISION_TICK_MARGIN, True),
+                         (ticks - DECISION_FROZEN_EDGES + DECISION_TICK_MARGIN, False)):
+        trial = copy.deepcopy(case.model)
+        trial.tick(count)
+        if trial.entries[0].open == freed:
+            raise ScenarioError(f"tracker: {count} ticks {'leave the entry open' if freed else 'free the entry'}")
+
+    case.decide(alone_job)
+    case.conclude(alone_job, expect=alone)
+    case.tick(ticks)
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.transmit(aging, 900 + offset, 4, e, index=1, expect=alone)
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
 
 
 def case_backpressure(case):
