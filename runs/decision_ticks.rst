@@ -104,8 +104,19 @@ the sources of ab2ae58 and of 69c4272, the same command:
      - 98.889%, 1,157 of 1,170
      - 99.06%, 1,159 of 1,170
 
-The RTL, the layout and the sign-off record are those of release 1.5; no
-layout stage and no whole sign-off run was needed for the step.
+The RTL, the layout and the sign-off record are those of release 1.5.
+
+Whole run and CI
+----------------
+
+``make signoff`` in a clean clone of commit 56faf4a, which adds only this
+record and documents to 69c4272, rebuilt the layout and ran the whole
+sign-off in 3,543 s: SIGNOFF OPEN with 29 checks passed, ``faults`` 31 of
+31 in 358 s, ``record`` 16 of 16 (the same figures as release 1.5, among
+them setup +81.8 ps and hold +4.3 ps), and only the mutant score open, 25
+of 30 with the same survivors. ``.ci/run`` in a clean clone of 56faf4a with
+an empty ``HOME`` passed in 2,202 s on a machine to itself: ``test-bench``
+502 s, ``test-faults`` 637 s, routing to the route check 1,635 s.
 
 Open
 ----
