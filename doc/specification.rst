@@ -192,7 +192,9 @@ restart, or one more than before (at most 7) on a combine.
 A slot tick comes every ``SLOT_LEN`` core_clk cycles. Each tick decrements
 every open entry's expiry timer, and an entry whose timer reaches zero is
 freed. Ticks skip the entry of the job in the front end, so it does not age
-while the job is there. The restart and eviction counters count at the
+while the job is there. Ticks that come while a decision reads the table wait,
+and are applied afterwards all together, in one cycle, to the entries open
+then. The restart and eviction counters count at the
 commit, so a job with a length error counts in neither.
 
 A job decoded alone, for any reason, has index 0 and the RV at index 0, a
@@ -281,8 +283,8 @@ reads when the flush comes. The cases:
      - A flush counts neither as an eviction nor as a restart, and changes
        no counter.
 
-Ticks that wait while a decision reads the table are applied afterwards as
-before; they find no open entry left from before the flush.
+Ticks that wait while a decision reads the table find no open entry left
+from before the flush.
 
 Metal revision
 --------------

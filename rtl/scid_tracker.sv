@@ -670,27 +670,26 @@ module scid_tracker (
     end
   end
 
-  // Ticks wait while a decision reads the table, and are applied one a cycle afterwards
-  // The apply flag is registered, so a tick may land in the first cycles of a decision, before the scan.
+  // Ticks wait while a decision reads the table, and are applied all together in one cycle afterwards.
+  // The count is emptied at every edge where the table is free, and a decision holds the table for 30
+  // cycles, so at most 30 ticks wait and the six-bit count never overflows, however often decisions come.
+  // The apply count is registered, so ticks may land in the first cycles of a decision, before the scan.
   logic       table_frozen;
   logic [5:0] ticks_pending;
-  logic       apply_tick;
+  logic [5:0] apply_count;
 
   assign table_frozen = (state != STATE_IDLE) && (state != STATE_HOLD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ticks_pending <= 6'd0;
-      apply_tick <= 1'b0;
+      apply_count <= 6'd0;
+    end else if (table_frozen) begin
+      ticks_pending <= ticks_pending + 6'(tick);
+      apply_count <= 6'd0;
     end else begin
-      apply_tick <= !table_frozen && (tick || (ticks_pending != 6'd0));
-      if (table_frozen) begin
-        if (tick && (ticks_pending != 6'h3F)) begin
-          ticks_pending <= ticks_pending + 6'd1;
-        end
-      end else if (!tick && (ticks_pending != 6'd0)) begin
-        ticks_pending <= ticks_pending - 6'd1;
-      end
+      ticks_pending <= 6'd0;
+      apply_count <= ticks_pending + 6'(tick);
     end
   end
 
@@ -755,8 +754,10 @@ module scid_tracker (
 
   for (genvar number = 0; number < ENTRIES; number++) begin : g_entry
     logic selected;
+    logic aged;
 
     assign selected = write_entry && (job_entry == 4'(number));
+    assign aged = (apply_count != 6'd0) && entry_open[number] && !protect[number];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -765,7 +766,7 @@ module scid_tracker (
         entry_open[number] <= 1'b0;
       end else if (selected) begin
         entry_open[number] <= new_open;
-      end else if (apply_tick && entry_open[number] && !protect[number] && (entry_timer[number] == 6'd1)) begin
+      end else if (aged && (entry_timer[number] <= apply_count)) begin
         entry_open[number] <= 1'b0;
       end
     end
@@ -773,8 +774,8 @@ module scid_tracker (
     always_ff @(posedge clk) begin
       if (selected) begin
         entry_timer[number] <= new_timer;
-      end else if (apply_tick && entry_open[number] && !protect[number]) begin
-        entry_timer[number] <= entry_timer[number] - 6'd1;
+      end else if (aged) begin
+        entry_timer[number] <= entry_timer[number] - apply_count;
       end
     end
 

@@ -180,3 +180,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tick_lost_in_decision.patch"
 fails = "bench"
+
+# Tracker bug that only a tick on every edge through decisions close together shows
+[[fault]]
+patch = "tests/faults/tick_backlog_one_a_cycle.patch"
+fails = "bench"

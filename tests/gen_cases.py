@@ -75,6 +75,19 @@ TICK_LAST_EDGE = 10
 DECISION_TICK_WAIT = 66
 DECISION_TICK_MARGIN = 12
 
+# Ticks on every edge through decisions close together, measured with a probe on the RTL.
+# BACKLOG_DECISIONS jobs decoded alone and then an opener are queued behind a waiting write of
+# SLOT_LEN = 1. A SLOT_LEN write queued BACKLOG_WRITE_WAIT cycles after the opener's last LLR beat
+# lets the last tick come BACKLOG_COMMIT_LEAD edges before the opener's commit. The entry is read
+# open, and again after BACKLOG_AGING more ticks, which leave it open only if no tick that came
+# before the commit aged it; a drift of the stop by BACKLOG_TICK_MARGIN ticks either way keeps
+# both reads.
+BACKLOG_DECISIONS = 4
+BACKLOG_WRITE_WAIT = 144
+BACKLOG_COMMIT_LEAD = 11
+BACKLOG_AGING = 40
+BACKLOG_TICK_MARGIN = 12
+
 CTRL_ENABLE = 0x1
 CTRL_FLUSH = 0x2
 CTRL_LENERR_PASS = 0x4
@@ -1040,6 +1053,7 @@ def case_tracker(case):
     case.read_counters()
     tracker_flush(case, tb, e)
     tracker_decision_ticks(case, tb, e)
+    tracker_tick_backlog(case, tb, e)
     case.end()
 
 
@@ -1268,6 +1282,52 @@ def tracker_decision_ticks(case, tb, e):
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
     case.transmit(aging, 900 + offset, 4, e, index=1, expect=alone)
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+
+
+def tracker_tick_backlog(case, tb, e):
+    """Ticks that wait through decisions close together are applied, and no tick is lost."""
+    case.watchdog(100)
+    alone = {"entry_valid": 0, "count": 1, "index": 0}
+
+    # From an empty table, let ticks come on every edge through the decisions of jobs decoded
+    # alone, queued back to back, and of an opener, and stop them shortly before its commit.
+    # Each decision holds the table through 30 ticks. Ticks that came before the commit age
+    # no entry, so the opener's entry keeps its whole timer for the slow ticks that follow.
+    case.note("tick backlog")
+    case.write(block.ADDRESS_CTRL, CTRL_ENABLE | CTRL_FLUSH)
+    case.write(block.ADDRESS_SLOT_LEN, 1)
+    for number in range(BACKLOG_DECISIONS):
+        case.transmit(tb(), 940 + number, 2, e, index=0, expect=alone)
+    opener = tb()
+    offset = 31
+    opening = case.offer(*case.transmission(opener, 940 + BACKLOG_DECISIONS, 1, e, index=0, initial=True,
+                                            resv1=(offset, 1)))
+    case.wait_codeword(case.sent + 1)
+    case.wait_cycles(BACKLOG_WRITE_WAIT)
+    case.write(block.ADDRESS_SLOT_LEN, SLOT_LEN_MAX, nowait=True)
+    case.decide(opening)
+    case.conclude(opening, expect={"entry": 0})
+    timer = case.model.entries[0].timer
+
+    # Up to the margin of ticks after the commit, if the stop drifts past it, leaves both reads as they are
+    for late in (0, BACKLOG_TICK_MARGIN):
+        trial = copy.deepcopy(case.model)
+        trial.tick(late + BACKLOG_AGING)
+        if not trial.entries[0].open:
+            raise ScenarioError(f"tracker: {late} ticks after the commit and {BACKLOG_AGING} more free the entry")
+    # A tracker that applies the ticks of the earlier decisions to the entry, up to 63, leaves it at most
+    # the lead and the margin, which the aging ticks, three fewer at worst, must use up
+    if BACKLOG_COMMIT_LEAD + BACKLOG_TICK_MARGIN > BACKLOG_AGING - 3 or timer <= BACKLOG_AGING:
+        raise ScenarioError("tracker: the aging ticks do not tell a tracker that loses ticks from one that does not")
+    case.wait_results()
+    case.read(block.ADDRESS_STATUS)
+    case.idle_ticks(BACKLOG_AGING)
+    case.read(block.ADDRESS_STATUS)
+    case.idle_ticks(timer - BACKLOG_AGING + BACKLOG_TICK_MARGIN)
+    case.read(block.ADDRESS_STATUS)
+    case.transmit(opener, 940 + BACKLOG_DECISIONS + offset, 1, e, index=1, expect=alone)
     case.wait_results()
     case.read(block.ADDRESS_STATUS)
 
