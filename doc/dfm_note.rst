@@ -13,10 +13,10 @@ rule on the routed layout, and each figure must read zero.
 Figures
 -------
 
-The figures below are those of the final layout of release 1.5, built from
-a clean checkout of commit 978c92c (``LIST_SIZE`` = 6) with ``make
+The figures below are those of the final layout of release 1.6, built from
+a clean checkout of commit c3b84de (``LIST_SIZE`` = 6) with ``make
 signoff-record``, whose own checks (``make final-checks``) printed them.
-The run is recorded in ``runs/signoff_record.rst``, section Release 1.5.
+The run is recorded in ``runs/signoff_record.rst``, section Release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -24,24 +24,24 @@ The run is recorded in ``runs/signoff_record.rst``, section Release 1.5.
 
    * - Figure
      - Target
-     - Final layout (978c92c)
+     - Final layout (c3b84de)
    * - Wire on reserved M6 and M7 tracks
      - 0 um
      - 0.000 um, every signal net routed
    * - Padding violations
      - 0
-     - 0 of 40,516 padded cells
+     - 0 of 40,577 padded cells
    * - Clock trunk wire off M6 and M7
      - 0 um
-     - 0.000 um in 0 of 751 trunk nets
+     - 0.000 um in 0 of 492 trunk nets
 
 ::
 
    FIGURE dfm_reserved_track_wire_um 0.000
    FIGURE dfm_padding_violations 0
-   PASS: 40516 cells with 5 or more signal pins are placed (some must be)
+   PASS: 40577 cells with 5 or more signal pins are placed (some must be)
    FIGURE dfm_trunk_wire_off_m6m7_um 0.000
-   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 751 trunk nets (must be 0)
+   PASS: 0.000 um of clock trunk wire off M6 and M7 in 0 of 492 trunk nets (must be 0)
 
 How they are measured
 ---------------------
@@ -58,7 +58,7 @@ Supply shapes are kept off the tracks by the power stage.
 ``scripts/dfm_padding.tcl`` pads every cell master with five or more pins
 that are not supply pins, clock pins included. These are the scan
 flip-flops, the clock gates, the full adders and the wide AOI and OAI cells
-(182 masters in the LVT and SLVT flavours), and 40,516 placed cells of the
+(182 masters in the LVT and SLVT flavours), and 40,577 placed cells of the
 final layout. Each of them must have one site (0.054 um) free on each side
 in every row that it covers. Fill and decap cells may stand in that space,
 because they only take what placement left free, but tap cells and logic
@@ -103,6 +103,9 @@ and their causes.
      - 0.103 um in 1 of 751 trunk nets
    * - 978c92c, the ECO stage clears the trunks (release 1.5)
      - 0.000 um in 0 of 751 trunk nets
+   * - c3b84de, the route stage clears the trunks in two rounds (release
+       1.6)
+     - 0.000 um in 0 of 492 trunk nets
 
 Attempt 3 keeps the pins of each trunk net 2.0 um apart and the M6 and M7
 landings of trunk stacks 0.8 um clear of supply shapes when the trees are

@@ -390,8 +390,10 @@ them and a factor on a negative setup time moves it the wrong way.
 This layout
 -----------
 
-The layout is built from the sources, which hold the flush and the
-length-error pass, and it keeps the outline, pins, pin order, macro
+The layout is built from the sources, which hold the flush, the
+length-error pass and the tracker that applies the slot ticks waiting
+through a decision all together (the specification's section Reservation
+tracker), and it keeps the outline, pins, pin order, macro
 places, power grid and reserved tracks of the earlier layouts, so the
 chip's floorplan and its routing over the block stay as they are. Every
 cell placement and wire is new, so you must take all the views together.
@@ -438,29 +440,29 @@ by its ``u_high`` cell and bits 7:1 by their ``u_low`` cells.
      - ``u_low`` at (um)
      - ``u_high`` at (um)
    * - 0
-     - 121.068, 155.250
-     - 121.230, 155.250
+     - 96.606, 126.360
+     - 96.768, 126.360
    * - 1
-     - 97.848, 162.270
-     - 98.010, 162.270
+     - 78.408, 122.310
+     - 78.678, 122.580
    * - 2
-     - 97.578, 161.730
-     - 97.740, 161.730
+     - 78.246, 122.310
+     - 78.570, 122.310
    * - 3
-     - 99.144, 161.730
-     - 99.198, 161.460
+     - 79.272, 122.310
+     - 79.974, 122.310
    * - 4
-     - 95.742, 160.650
-     - 96.606, 160.920
+     - 75.492, 121.500
+     - 75.816, 121.500
    * - 5
-     - 96.390, 159.300
-     - 96.552, 159.300
+     - 76.410, 122.040
+     - 76.572, 122.040
    * - 6
-     - 96.822, 159.840
-     - 96.984, 159.840
+     - 75.654, 121.500
+     - 75.978, 121.500
    * - 7
-     - 96.930, 159.300
-     - 97.146, 159.030
+     - 75.060, 121.230
+     - 75.762, 121.230
 
 The places are the cells' origins in the final DEF. The RTL gives the value
 as a parameter in ``rtl/scid_csr.sv``, which a metal change must update as
@@ -473,7 +475,7 @@ The base layers carry islands of spare cells for a later change on the
 metal layers alone (the physical design guide, section Spare cells and
 metal-only changes). Spare gates have their inputs tied low and their
 outputs open, and the spare flip-flops are scan flops in the chains.
-Your timer reports 840 drivers without parasitics when it reads the
+Your timer reports 936 drivers without parasitics when it reads the
 SPEF: they are the open outputs of the spare gates, which have no net, and
 so no wire, until a change uses them.
 
@@ -499,11 +501,11 @@ an estimate.
 Figures of the final layout
 ---------------------------
 
-The final layout was built from a clean checkout of commit 978c92c
+The final layout was built from a clean checkout of commit c3b84de
 (``LIST_SIZE`` = 6, 13 macros) with ``make signoff-record``, which also ran
 the project's own checks, the views read-back, the abstract route and the
 whole sign-off on it. The recorded whole sign-off
-(``runs/signoff_record.rst``, section Release 1.5) is the run record of
+(``runs/signoff_record.rst``, section Release 1.6) is the run record of
 every figure below that names no other. The pins are release 1.1's,
 placed from ``flow/pins.tcl``, and the positions give the centre of each
 pin.
@@ -518,15 +520,15 @@ pin.
      - Commit
    * - Die
      - 238.896 um x 170.640 um (aspect 1.400), core 234.576 um x
-       166.320 um, 56.03% starting utilization
+       166.320 um, 55.97% starting utilization
      - Recorded whole sign-off, own checks
-     - 978c92c
+     - c3b84de
    * - Cells
-     - 70,460 synthesized, 81,089 after layout without fill and tap cells
-       (80,039 of the function, 910 spare cells and 140 spare ties), 13
+     - 70,074 synthesized, 80,334 after layout without fill and tap cells
+       (79,164 of the function, 1,014 spare cells and 156 spare ties), 13
        macros
      - As above
-     - 978c92c
+     - c3b84de
    * - Pins, west edge
      - y = 49.164 to 105.420 um (``llr_*`` at 51.756 to 61.644 um)
      - Final DEF of release 1.1, kept
@@ -545,64 +547,64 @@ pin.
      - As above
      - 71856b4
    * - ``core_clk`` insertion delay and skew, SS
-     - 276.6 to 314.2 ps over 17,588 pins, mean 294.0 ps, skew 37.6 ps
+     - 252.8 to 295.5 ps over 17,601 pins, mean 275.0 ps, skew 42.7 ps
      - Recorded whole sign-off, own checks, with the range from the log of
        the clock check
-     - 978c92c
+     - c3b84de
    * - ``axi_clk`` insertion delay and skew, SS
-     - 290.8 to 292.6 ps over 129 pins, mean 291.7 ps, skew 1.8 ps
+     - 264.3 to 267.3 ps over 129 pins, mean 265.5 ps, skew 3.0 ps
      - As above
-     - 978c92c
+     - c3b84de
    * - Offset of the mean insertion delays
-     - 2.4 ps
+     - 9.5 ps
      - As above
-     - 978c92c
+     - c3b84de
    * - Worst slack, sign-off
-     - Setup +81.8 ps (``func``, SS), hold +4.3 ps (FF), both modes at
+     - Setup +73.3 ps (``func``, SS), hold +3.4 ps (FF), both modes at
        SS, TT and FF
      - Recorded whole sign-off
-     - 978c92c
+     - c3b84de
    * - Worst slack, flow's final report and route check
-     - Setup +74.7 ps (``func``, SS), hold +5.4 ps (both modes, FF), on
+     - Setup +65.5 ps (``func``, SS), hold +2.2 ps (both modes, FF), on
        the flow's own extraction, with 0 router violations
      - Recorded whole sign-off, flow and route check
-     - 978c92c
+     - c3b84de
    * - Scan chains
-     - Chains 0 to 9 of 1,172 flip-flops, 10 to 14 of 1,171 (inverting),
-       chain 15 of 129 (inverting), 17,704 in all with the 70 spare
+     - Chains 0 to 7 of 1,173 flip-flops (inverting), 8 to 14 of 1,172,
+       chain 15 of 129 (inverting), 17,717 in all with the 78 spare
        flip-flops, none failing the shift
      - Recorded whole sign-off, own checks
-     - 978c92c
+     - c3b84de
    * - DFM figures
      - 0.000 um on reserved tracks, 0 padding violations, 0.000 um of
        clock trunk wire off M6 and M7
      - Recorded whole sign-off, own checks, and the DFM note
-     - 978c92c
+     - c3b84de
    * - Power, TT
-     - 129.3 mW on the sustained workload (estimate), 110.6 mW of it in the
+     - 129.2 mW on the sustained workload (estimate), 110.6 mW of it in the
        13 macros, which is the specification's 70 mW plus 40.6 mW that the
-       macros' typical Liberty views state, and 1.88 mW of leakage
+       macros' typical Liberty views state, and 1.89 mW of leakage
      - Recorded whole sign-off
-     - 978c92c
+     - c3b84de
    * - Static IR drop
-     - 1.41% (9.88 mV) on ``VDD`` and 1.44% (10.1 mV) on ``VSS``, both at
-       staging memory 0 (estimate)
+     - 1.42% (9.92 mV) on ``VDD`` at staging memory 1 and 1.44% (10.1 mV)
+       on ``VSS`` at staging memory 0 (estimate)
      - Recorded whole sign-off
-     - 978c92c
+     - c3b84de
    * - Left for the chip's grid at a limit of 3%
-     - 1.59% (11.1 mV) on ``VDD`` and 1.56% (10.9 mV) on ``VSS``, at
+     - 1.58% (11.1 mV) on ``VDD`` and 1.56% (10.9 mV) on ``VSS``, at
        0.7 V
      - Derived from the row above
-     - 978c92c
+     - c3b84de
    * - Hand-off views
      - Every view listed under `Hand-off views`_, read back in fresh
        sessions, with the timing models, derated as a chip derates a
        cell, within 0.6 ps of the block timed with its derates at every
        sampled port and corner
      - Recorded whole sign-off, views read-back (``make views-readback``)
-     - 978c92c
+     - c3b84de
    * - Reserved tracks over the abstract
      - 667 of 667 M6 and 934 of 934 M7 reserved tracks free and no other,
        three chip nets routed across with 0 violations
      - Recorded whole sign-off, abstract route (``make abstract-route``)
-     - 978c92c
+     - c3b84de

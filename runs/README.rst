@@ -339,3 +339,14 @@ on estimated wires and the typical-only SRAM views, so it is an estimate.
      - 0
      - 0
      - 13,235 um2 of cells
+   * - ``release_1_6.rst`` and ``signoff_record.rst``, section Release
+       1.6, recorded whole run
+     - c3b84de
+     - Final layout, views read-back and abstract route passed, sign-off
+       28 checks passed, mutants open (25 of 30)
+     - +73.3 ps
+     - 0 ps
+     - +3.4 ps
+     - 0
+     - 0
+     - 13,150 um2 of cells

@@ -2,11 +2,11 @@ Slot ticks during a decision
 ============================
 
 While a decision reads the table, the tracker keeps the slot ticks that come
-waiting and applies them, one a cycle, once the table is free again. The
-specification's section Reservation tracker has every tick decrement the
-timer of every open entry. A one-line fault in
-``rtl/scid_tracker.sv``, line 688, changes the condition under which a
-tick that comes during a decision is kept::
+waiting and applies them once the table is free again; before commit c3b84de
+it applied them one a cycle. The specification's section Reservation tracker
+has every tick decrement the timer of every open entry. A one-line fault in
+``rtl/scid_tracker.sv`` as it was at ab2ae58, line 688, changes the
+condition under which a tick that comes during a decision is kept::
 
    old: if (tick && (ticks_pending != 6'h3F)) begin
    new: if (tick && (ticks_pending == 6'h3F)) begin
@@ -118,23 +118,24 @@ of 30 with the same survivors. ``.ci/run`` in a clean clone of 56faf4a with
 an empty ``HOME`` passed in 2,202 s on a machine to itself: ``test-bench``
 502 s, ``test-faults`` 637 s, routing to the route check 1,635 s.
 
+Waiting-tick count, mended
+--------------------------
+
+Before c3b84de the count of waiting ticks stopped at 63 and went down only on
+an edge without a tick, so with a tick on every edge and decisions close
+together ticks were lost. The tracker now applies the waiting ticks all
+together in one cycle after each decision, and the ``tracker`` step ``tick
+backlog`` with the deliberate bug ``tick_backlog_one_a_cycle`` tests it
+(``runs/release_1_6.rst``). ``tick_lost_in_decision`` was carried to the new
+logic with the same fault, and ``faults`` caught it at the same ``STATUS``
+read, ``cycle 116067``.
+
 Open
 ----
 
 - The probe that measured the edges is not kept as a script. When a change
   of the RTL's timing moves the step by more than 12 ticks, either the clean
   bench or ``faults`` fails, but the new edges must be measured by hand.
-- The count of waiting ticks stops at 63. It goes down only on an edge
-  without a tick, so with a ``SLOT_LEN`` below the 30 edges of a decision
-  and decisions close together it can reach 63, and ticks that come during
-  a decision are then lost, where the specification has every tick age the
-  entries. With ``SLOT_LEN`` of 0 or 1, a tick on every edge, each decision
-  adds about 30 and the third one reaches 63. An entry committed while the
-  waiting ticks are applied, after ``SLOT_LEN`` is raised, would then
-  expire later than the specification says. This was found by reading the
-  RTL; no bench step reaches it and no run was made. With a ``SLOT_LEN``
-  above 30 cycles at most one tick waits, and it is applied before the next
-  decision.
 - The step covers one decision of an initial transmission. Ticks during the
   decision of a retransmission that hits the aging entry itself are not
   run.

@@ -590,3 +590,43 @@ set aside by rule, and 15 of 20 in control logic, with survivors 92 and
 52 proof ``.cmd`` files hold ``--cpu=20`` and its 14 analysis ``.cmd``
 files ``--cpu=33``, so the ``tool:`` row stands. No test was added in
 this run.
+
+The mutant check on the mended tracker
+--------------------------------------
+
+``tests/run_signoff_ci.sh build/signoff-ci42`` on commit c3b84de, which
+changes the tracker's tick logic, ran the check for 444 s beside the
+``faults`` check. The draw over all modules is unchanged, with the same
+verdicts: 25 of 30 caught, survivors 0, 8, 18, 26 and 29, mutant 10 set
+aside by rule. In control logic 15 of 20 were caught (96 proved equal),
+and the five survivors are the same five expressions as before. From 104
+on the control numbers moved by one, because the tracker's new logic gave
+the draw one more point in its range: 104 is now an inverted clear of an
+entry's open flag in the tracker (``scid_tracker.sv:764``), caught by the
+``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number on c3b84de
+     - Number in the whole runs of releases 1.4 and 1.5
+     - Expression
+   * - 92
+     - 92
+     - ``scid_frozen.sv:131``, ``job_e`` loaded in every cycle but the start
+   * - 103
+     - 103
+     - ``scid_scl_control.sv:670``, ``path_read_stage`` loaded in every cycle
+   * - 105
+     - 104
+     - ``scid_frozen.sv:123``, ``log2n`` and ``mode`` loaded in every cycle
+       but the start
+   * - 106
+     - 105
+     - ``scid_event_counter.sv:44``, full flag of bits 23:16 of ``CRC_FAIL``
+   * - 107
+     - 106
+     - ``scid_scl_control.sv:460``, root spacing test inverted
+
+The analysis of each survivor above holds unchanged, as the expressions and
+the tests that reach them are the same. No test was added in this run.

@@ -1,10 +1,47 @@
-Releases 1.0 to 1.4
+Releases 1.0 to 1.5
 ===================
 
-These are the release notes of releases 1.0 to 1.4 as the README gave them at
-release 1.4, each with the figures of its own recorded runs. A table or
+These are the release notes of releases 1.0 to 1.5 as the README gave them at
+each release, each with the figures of its own recorded runs. A table or
 section that they call "above" is the README's at the tag of that release.
-Release 1.5 and its figures are in the README.
+Release 1.6 and its figures are in the README.
+
+Release 1.5
+-----------
+
+Release 1.5 is the commit tagged ``v1.5`` (d5a5dce), a layout of the
+sources of commit 978c92c built by ``make signoff-record``. Its targets
+are in the README's targets table, in the column of release 1.5.
+
+The run record is ``runs/release_1_5.rst``. What changed from release 1.4:
+
+- An AXI reset of one AXI cycle no longer makes the core execute the last
+  AXI access again. Under the AXI reset the core's answer toggle takes the
+  request toggle's reset value, so the two agree after a reset of any
+  length.
+- A core reset of one cycle lets out no result of a discarded job and
+  takes no LLR beat before its descriptor. ``res_valid`` and ``llr_ready``
+  clear from the registered reset as well as from the pin.
+- The timing models hold the block's derates in their input checks, and
+  the chip derates the instance as any cell (the integration notes,
+  section Hand-off views). ``make views-readback`` compares them with the
+  block timed with its derates and now runs in ``make signoff``, with the
+  abstract route.
+- The sources hold the length-error pass and ``METAL_REV`` = 1 of release
+  1.4, and the layout is built from them, so every cell and wire is new.
+  The outline, pins, macro places, power grid and reserved tracks are as
+  before. The chains are cut from the new placement.
+- The ECO stage clears a clock trunk net that the route stage leaves with
+  wire below M6, by blocking the far end of its piece for one round.
+- The specification states when a reset may last one cycle and which
+  transfers at its first edge belong to the discarded traffic, and eleven
+  further behaviours that a reader had to guess (counters, ``SLOT_LEN``
+  writes, window data beyond N, and more).
+
+The bench has four new steps in ``core_reset`` and ``axi_reset``, each of
+which failed on the sources before the mend, and three deliberate bugs put
+each cause back. Every limit of the locked limits is met apart from the
+mutant score.
 
 Release 1.4
 -----------

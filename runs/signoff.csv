@@ -1,18 +1,18 @@
 name,figure,value
 scid,bench_decode_interval_cycles,2380
 scid,bench_redecode_latency_cycles,1932
-scid,cell_area_um2,13235.2
+scid,cell_area_um2,13149.6
 scid,core_area_um2,39014.7
 scid,die_area_um2,40765.2
 scid,excepted_endpoints,0
 scid,exceptions,2
-scid,hold_slack_ns,0.004274
+scid,hold_slack_ns,0.003376
 scid,period_ns,0.90422
-scid,power_mw,129.288
-scid,setup_slack_ns,0.081811
-scid,synth_cells,70460
-scid,timed_endpoints,75914
-scid,wire_length_um,821060
+scid,power_mw,129.219
+scid,setup_slack_ns,0.073279
+scid,synth_cells,70074
+scid,timed_endpoints,75946
+scid,wire_length_um,839630
 scid_metal,bench_decode_interval_cycles,2380
 scid_metal,bench_redecode_latency_cycles,1932
 scid_metal,cell_area_um2,13137

@@ -737,3 +737,88 @@ views read-back and the abstract route, and compared with the record:
    PASS  faults       30 of 30 items passed, 295 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the sources of commit c3b84de, which mend
+the slot ticks that the tracker lost through decisions close together
+(``runs/release_1_6.rst``). ``make signoff-record`` from a clean clone of
+c3b84de beside the project's folder, with the machine otherwise idle, took
+2,686 s (45 minutes), of which the flow to the final database took 507 s
+(routing 336 s, in three calls of the detailed router), and ended SIGNOFF
+OPEN with only the mutant score open. The command rewrote the 14 rows of
+``scid`` in the record and kept the 14 rows of ``scid_metal``.
+
+::
+
+   route: 0 trunk nets left with wire below M6 after 2 rounds
+   route: 3 calls of the detailed router left 0 rule violations
+   eco: 0 trunk nets left with wire below M6 after 0 rounds
+   FIGURE dfm_trunk_wire_off_m6m7_um 0.000
+   read_views: every view was read, and every model figure is within 1.0 ps of the block
+   abstract_route: passed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 82 s
+   PASS  coverage     3 of 3 items passed, 223 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  lvs          7 of 7 items passed, 570 s
+   PASS  slack        36 of 36 items passed, 870 s
+   PASS  gatesim      24 of 24 items passed, 1054 s
+   PASS  ir           2 of 2 items passed, 1200 s
+   OPEN  mutants      1 of 2 items passed, 1211 s
+   PASS  drc          3 of 3 items passed, 1225 s
+   PASS  faults       32 of 32 items passed, 372 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN scid (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+The project's own checks in the same run all passed: the route check in
+both modes, the three DFM figures at zero, clock skew, Vt share, outline,
+the four-state reset run, the scan shift, the hold-buffer count, the
+spare islands and their power, the views read-back (every model figure
+from 0.2 ps below to 0.6 ps above the block timed with its derates) and
+the abstract route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Setup slack, ``func`` at SS
+     - +81.8 ps
+     - +73.3 ps (``path_read_stage[0]`` to ``g_path[5]`` ``slice[53]``)
+   * - Hold slack, FF
+     - +4.274 ps
+     - +3.376 ps (``scan_in[10]`` to ``u_tracker.queue_data[1][48]``,
+       pin SI, in both modes)
+   * - Hold slack, SS
+     - +22.2 ps
+     - +21.3 ps (``axil_wdata[9]`` to ``u_csr.write_data[9]``)
+   * - Synthesized cells
+     - 70,460
+     - 70,074
+   * - Cell area
+     - 13,235 um2
+     - 13,150 um2
+   * - Wire length
+     - 821,060 um
+     - 839,630 um
+   * - Power, TT
+     - 129.288 mW
+     - 129.219 mW
+   * - Timed endpoints
+     - 75,914
+     - 75,946
+   * - Decode interval, re-decode latency
+     - 2,380 and 1,932 cycles
+     - 2,380 and 1,932 cycles
+
+The worst setup path runs from the decoder's control to a path unit, as in
+release 1.5, and neither unit changed: every cell was placed anew, and the
+placement and routing give the difference of 8.5 ps, with 28.3 ps kept
+above the 45 ps for crosstalk. The mutant check drew the same 30 mutants
+over all modules, with the same survivors (0, 8, 18, 26 and 29) and mutant
+10 set aside, and in control logic the same five surviving expressions,
+numbered 92, 103, 105, 106 and 107 (``runs/mutants.rst``, section The
+mutant check on the mended tracker).
