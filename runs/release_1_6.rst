@@ -50,13 +50,36 @@ table wait, and are applied afterwards all together, in one cycle, to the
 entries open then", and the section Flush keeps only that waiting ticks
 find no open entry left from before the flush.
 
-In the case that showed the fault (120 decisions back to back with
-``SLOT_LEN`` = 1, then ``SLOT_LEN`` = 2,000 written a few cycles before the
-commit of an opener with a timer of 63), the mended tracker applies each
-decision's waiting ticks right after it, to the entries open then, and none
-is left for the opener's entry: the entry keeps all 63 of its ticks of the
-new length, where the tracker of release 1.5 freed it after 7. That case
-was not run as such; the bench step below has the same structure.
+In the case that showed the fault (119 jobs decoded alone and an opener
+with a timer of 63, back to back with ``SLOT_LEN`` = 1, then ``SLOT_LEN``
+= 2,000 written a few cycles before the opener's commit), the mended
+tracker applies each decision's waiting ticks right after it, to the
+entries open then, and none is left for the opener's entry, which keeps
+all 63 of its ticks of the new length. A scratch copy of that case (A = 2,
+E = 26, written with the case generator's classes and not kept) ran on the
+bench builds of f75c3d1 and c3b84de with the probe of section Test, with the
+new length taking effect 43, 33 and 23 edges before the commit at core
+edge 35,578:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New length in effect
+     - Entry 0 freed, f75c3d1
+     - Entry 0 freed, c3b84de
+   * - Edge 35,535
+     - 117,538, about 41 ticks after the write
+     - 161,538, 63 ticks after the write
+   * - Edge 35,545
+     - 97,548, about 31 ticks
+     - 161,548, 63 ticks
+   * - Edge 35,555
+     - 77,558, about 21 ticks
+     - 161,558, 63 ticks
+
+On the old tracker the entry's life followed the write's distance from the
+commit, as the count of waiting ticks drained; on the mended one it is the
+entry's timer.
 
 Test
 ----
@@ -228,9 +251,8 @@ Still open
   margin of 12 ticks either way; a larger drift of the RTL's timing makes
   the clean bench fail or leaves ``tick_backlog_one_a_cycle`` uncaught, so
   that ``faults`` fails, and the edges must then be measured again by hand.
-- The case of 120 decisions with ``SLOT_LEN`` = 2,000 raised before the
-  commit, which showed the fault, was not run as such; the bench step has
-  its structure with four decisions.
+- The scratch copy of the case with 120 decisions is not kept; the bench
+  step has its structure with four decisions.
 - Ticks during the decision of a retransmission that hits the aging entry
   itself are not run.
 - The worst hold slack, +3.4 ps at FF, is on the scan path from
@@ -240,3 +262,13 @@ Still open
   netlist, the models' minimum-period and pulse-width arcs were not
   compared with the block, and ``runs/signoff.csv`` keeps release 1.4's
   ``scid_metal`` rows, which no run of this release compares.
+
+Release and CI
+--------------
+
+Release 1.6 is commit 3980099, tagged ``v1.6``. ``make signoff`` from a
+clean clone of it rebuilt the layout in 2,576 s and ended SIGNOFF OPEN with
+29 checks passed, ``record`` 16 of 16 and only the mutant score open
+(``runs/signoff_record.rst``, section Whole run of release 1.6).
+``.ci/run`` in a clean clone of 3980099 with an empty ``HOME``, beside that
+run, passed in 1,268 s; the tests set its length, with ``faults`` 648 s.

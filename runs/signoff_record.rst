@@ -822,3 +822,25 @@ over all modules, with the same survivors (0, 8, 18, 26 and 29) and mutant
 10 set aside, and in control logic the same five surviving expressions,
 numbered 92, 103, 105, 106 and 107 (``runs/mutants.rst``, section The
 mutant check on the mended tracker).
+
+Whole run of release 1.6
+------------------------
+
+``make signoff`` ran from a clean clone of 3980099, the commit of release
+1.6, beside the project's folder and beside a CI run for its first 21
+minutes, and took 2,576 s (43 minutes). It rebuilt the layout, with every
+trunk net cleared by the route stage in two rounds, passed the route
+checks, the own checks, the views read-back and the abstract route, and
+compared with the record:
+
+::
+
+   route: 0 trunk nets left with wire below M6 after 2 rounds
+   FIGURE dfm_trunk_wire_off_m6m7_um 0.000
+   read_views: every view was read, and every model figure is within 1.0 ps of the block
+   abstract_route: passed
+   PASS  lock         3 of 3 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1180 s
+   PASS  faults       32 of 32 items passed, 369 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN scid (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
